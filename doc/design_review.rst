@@ -1,0 +1,149 @@
+.. ===========================================================================
+.. design_review.rst
+.. Findings of the plan reviews and their coverage
+.. ===========================================================================
+
+=====================
+Design review record
+=====================
+
+1. Scope
+========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. Each finding below was worked
+through a concrete case. A second set of cases (S1 to S4) came from a later
+reading of the plan against the requirements. The table gives each case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+Bench runs are named by their ``+test`` plusarg.
+
+2. Findings
+===========
+
+The findings and their coverage are listed below.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Convolutional mode, Nr = 8, M = 1. Branches 5 and 6 share a word, and
+       a merge taken from an old capture writes an old cell over a new one.
+     - serious
+     - Every row and ring starts on a word boundary, so no word holds cells
+       of two branches. The second half is merged by its own port-1 read at
+       merge time. No capture-register merge.
+     - ``conv``: Nr = 8 with M = 1 and with an odd M, every output compared
+   * - R2
+     - The banks hold 8,192 cells, not the 16,384 of the requirements. Two
+       128-row convolutional pipes need 16,256.
+     - serious
+     - The specification states 8,192 cells and a per-bank bound for each
+       mode. A setting over it is flagged and writes nothing. The conflict
+       with the requirements is an open question in the README.
+     - ``capacity``: largest legal depth of each mode, and a setting over
+       the bound
+   * - R3
+     - The zero-delay branch had a read and a write at a table entry that
+       points into the other pipe's range.
+     - serious
+     - Branch Nr - 1 bypasses the banks and joins the read pipeline at the
+       mux stage with the same latency.
+     - ``capacity``: bypass with the other pipe's range adjoining
+   * - R4
+     - One block pipe, 2,048-cell blocks, gapless burst over two blocks.
+       The ping-pong buffers leave about one cycle of read slack, so a reader
+       stall becomes an input stall.
+     - minor
+     - Block mode never merges. The writer may enter a buffer still being
+       read, word by word behind the reader. The model computes the mixed
+       case.
+     - ``workload``: ``FIGURE input_stall_cycles``; model stall study
+   * - R5
+     - A reset's copy in another domain acted asynchronously on live logic,
+       withdrew ``out_valid`` and could half-write a register.
+     - serious
+     - Only a domain's own reset acts asynchronously. Other resets arrive
+       through level handshakes and act at the domain's edge. APB held data
+       is not reset.
+     - ``reset_cell``, ``reset_fec``, ``reset_apb``, ``reset_all``,
+       ``reset_min``
+   * - R6
+     - The schedule swapped at every frame marker, so a marker during the
+       64 APB writes left a half-new table.
+     - serious
+     - Commit register. Swap at the first marker after a commit. A marker
+       without a commit keeps the table and raises NO_COMMIT. A shadow write
+       after a commit gets ``pslverr``.
+     - ``schedule``
+   * - R7
+     - One shift clock on three unbalanced trees breaks the port skew limit.
+     - serious
+     - The shift constraints create the tester clock on each clock pin. No
+       chain crosses a domain.
+     - sign-off timing in the shift mode at every corner
+   * - R8
+     - Block mode, Nr = 64, Nc = 30. A short frame or a missing frame start
+       shifts every later block.
+     - serious
+     - The frame control flags block starts. A partial block there is
+       abandoned and flagged, and ``out_block_start`` marks each block.
+     - ``block``: short frame and missing marker
+   * - R9
+     - A clock trunk from the array centre puts west and east sinks about
+       4.8 mm from the southwest entry, 4.0 to 4.6 ns.
+     - serious
+     - The trunk runs north through the west region, then east along the
+       write channel. About 3.4 mm, 2.6 ns.
+     - clock-tree stage and the insertion and skew script
+   * - R10
+     - SRAM pin transition limit of 0.04 ns that no cell meets, and a macro
+       offset that made every port-0 pin a hold fix.
+     - serious
+     - A register beside each pin, a run-time view without the limit and an
+       SDC limit in its place, listed as macro pins. Macro pins start at the
+       ordinary latency.
+     - placed timing and transition report; hold-buffer area script
+   * - R11
+     - Macro pin sides misread. ``addr1`` has pins on three sides.
+     - minor
+     - Floorplan taken from the LEF, east column mirrored about the vertical
+       axis.
+     - floorplan check script, placement runs and the layout picture
+   * - S1
+     - One convolutional pipe, Nr = 128, M = 1, fits the 8,192 cells, but
+       bank 0 needs more than its 512 words. Two pipes at about 90 rows each
+       overflow their share of bank 0 too.
+     - serious
+     - The bound is stated and checked per bank in words, spare slots and
+       rounding included. ROWS is kept at or below the largest row count
+       that one pipe at M = 1 fits.
+     - ``capacity``; model capacity table
+   * - S2
+     - Nr = 64 with 1,000 pipe cells a frame. A receiver that starts at a
+       frame whose first cell is branch 40 starts at branch 0 and stays
+       scrambled.
+     - serious
+     - The frame control carries a load-branch flag and a start branch for
+       each pipe, taken at the first cell of the pipe in the frame.
+     - ``branch``
+   * - S3
+     - Two block pipes share the reader. While one long block is read the
+       other pipe's buffers fill, and the input stalls for over 1,200 cycles.
+     - serious
+     - Each cell carries a read of its own pipe's previous block. Idle cycles
+       serve the block pipes in turn, and blocks interleave at the output.
+     - ``twoblock``; model stall study
+   * - S4
+     - A cell_clk reset clears the write pointer of an empty FIFO, the
+       pointer arrives before the flush request, and a stale entry is
+       offered and must be held.
+     - serious
+     - The pointers cross through two stages more than the flush request,
+       which blocks new offers at once.
+     - ``reset_cell`` and ``reset_min``; FIFO scratch test of the case

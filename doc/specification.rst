@@ -1,0 +1,484 @@
+.. ===========================================================================
+.. specification.rst
+.. Molfetta-TDI functional and physical specification
+.. ===========================================================================
+
+==========================================
+Molfetta-TDI pipe demapper and deinterleaver
+==========================================
+
+1. Design
+=========
+
+Molfetta-TDI takes the cells of one OFDM frame from the frequency
+deinterleaver, keeps the cells of the data pipe and of its common pipe,
+compresses them, time-deinterleaves each pipe through eight SRAM banks and
+delivers the cells to frame reassembly in the decoder's clock domain.
+
+The block is one flat level, ``molfetta_tdi``, in sky130hd with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Ports and registers are given in
+the interface description (doc/interface.rst). This document gives the
+function, the timing of the data path, the clocks and resets, and the
+floorplan.
+
+The sizing parameter is ``ROWS``, the largest number of rows or branches of
+either pipe. It is a parameter of the top level. Its value and the way it was
+chosen are given in section 9.
+
+2. Data path
+============
+
+The data path is, in order of the data:
+
+1. the demapper, which counts the cells of the frame and keeps those that the
+   active frame schedule assigns to pipe 0 (the data pipe) or pipe 1 (the
+   common pipe);
+2. the compressor, which scales each cell by its channel state and packs it
+   into a 16-bit code;
+3. an eight-entry input queue;
+4. the issue stage, which holds the arbitration loop and grants one cell a
+   cycle, with the bank read that the cell carries;
+5. the address stage, which reads the row table and forms the read and write
+   addresses;
+6. eight banks, each a macro with its write registers, its read address
+   register and its read-capture register;
+7. the read mux, the half select and the bypass of the zero-delay branch;
+8. the decompressor;
+9. a 32-entry asynchronous FIFO into the fec_clk domain, and the output
+   register.
+
+2.1 Frame schedule and demapper
+-------------------------------
+
+A frame begins with the cell that carries ``in_frame_start``. Its cell index
+is 0, and every later accepted cell increments the index (16 bits, held at
+65,535). The schedule has 32 entries. Entry *e* holds a start index, a length
+and a pipe. Entries are used from entry 0 upward, and the first entry with a
+length of 0 ends the list. Starts must ascend and subslices must not overlap.
+A cell whose index lies in ``[START, START + LEN)`` of the current entry is
+kept and tagged with that entry's pipe. Every other cell is dropped. A
+schedule that breaks these rules drops cells but never corrupts a bank.
+
+The schedule is double-buffered. Software writes the shadow table and the
+shadow frame control, then writes COMMIT. At the next accepted cell that
+carries ``in_frame_start``, the shadow is copied to the active table, the
+commit is cleared and STATUS.SWAP is set. That cell already uses the new
+table. A frame start with no commit pending keeps the active table, sets
+STATUS.NO_COMMIT and treats the active frame-control flags as zero for that
+frame. A shadow write between a commit and its swap completes with
+``pslverr`` and has no effect.
+
+The frame control gives, for each pipe, a block-start flag, a load-branch
+flag and a start branch. These act on the first kept cell of the pipe in the
+frame. If the pipe has no cell in that frame, they have no effect.
+
+The demapper also counts ``in_sym_start`` markers. FRAME_CELLS and
+FRAME_SYMBOLS hold the counts of the frame that ended at the last frame
+start.
+
+2.2 Compressor and cell code
+----------------------------
+
+The compressor forms, for each kept cell with inputs I, Q (12-bit two's
+complement) and C (8-bit unsigned channel state):
+
+.. code-block:: none
+
+   PI = (I * C) >>> 8          12-bit signed, floor division
+   PQ = (Q * C) >>> 8
+   E  = the least e in 0..3 with both (PI >>> 2e) and (PQ >>> 2e) in [-64, 63]
+   code[15:14] = E
+   code[13:7]  = (PI >>> 2E)[6:0]
+   code[6:0]   = (PQ >>> 2E)[6:0]
+
+The decompressor returns ``out_i = sext(code[13:7]) << 2E`` and
+``out_q = sext(code[6:0]) << 2E``, both 12-bit two's complement. Two codes
+share a 32-bit word: the cell at an even column or ring offset in bits 15:0,
+the next one in bits 31:16.
+
+2.3 Memory and capacity
+-----------------------
+
+Each bank holds 512 words of 32 bits, so the eight banks hold 4,096 words, or
+8,192 cells. The requirements' figure of 16,384 cells cannot be held by these
+banks in this cell format. It is the need of two 128-row convolutional pipes,
+and it is carried as an open question.
+
+The memory is split at the word index SPLIT. Pipe 0 owns words
+``[0, SPLIT)`` and pipe 1 owns words ``[SPLIT, 512)`` in every bank. Call the
+owned length L\ :sub:`p`. Row or branch *r* of a pipe lives in bank
+``r mod 8``, and every row and ring starts on a word boundary, so no word
+holds cells of two rows.
+
+The capacity bound of each mode is given per bank, because the rows of one
+bank fill it unevenly.
+
+* Block mode needs ``2 * ceil(Nr/8) * ceil(Nc/2) <= Lp``.
+* Convolutional mode needs, for every bank b,
+  ``sum over r < Nr-1 with r mod 8 = b of ceil((Dr + 2) / 2) <= Lp``.
+  Bank 0 holds the longest rings, so it binds.
+
+A block-mode pipe over its bound sets STATUS.P\ *p*\ _CAPACITY when it is
+enabled and never writes. A convolutional pipe is checked as the commutator
+reaches each branch for the first time: at the first ring that would end
+beyond the pipe's range, the status bit is set and the pipe stops writing and
+reading until its MODE is written again. No cell is ever written outside the
+pipe's range.
+
+2.4 Block mode
+--------------
+
+A time-interleaving block has Nr rows (8 to ROWS) and Nc columns (2 to 511).
+Cells are written row by row, so cell k of a block is at row ``k div Nc``
+and column ``k mod Nc``, and read column by column, row fastest. The pipe's
+range holds two buffers of ``ceil(Nr/8) * ceil(Nc/2)`` words per bank, and the
+writer fills one while the reader empties the other. The word of cell (r, c)
+in its buffer is ``(r div 8) * ceil(Nc/2) + (c div 2)`` in bank ``r mod 8``.
+
+The writer pairs consecutive cells of a row in one staging word per pipe, so
+block mode writes whole words and never merges. A lone cell at the end of a
+row of odd Nc is written with a zero upper half.
+
+After MODE is set to block, cells of the pipe are dropped until the first
+frame whose frame control flags a block start for the pipe. The first kept
+cell of that frame is cell 0 of a block. A block that completes starts the
+next block with the next cell. At a flagged frame where the current block is
+partial, that block is abandoned, STATUS.P\ *p*\ _ABANDON is set, and the
+writer restarts at cell 0 in the same buffer. An abandoned block is never
+read.
+
+The writer may start a block in a buffer that the reader is still reading.
+It then writes a word only after the reader has read every cell of that word.
+If a cell would break this rule it waits in the queue, so a reader that falls
+behind can stall the input. In a gapless burst of one block-mode pipe the
+reader never falls behind, because each written cell carries one read of the
+previous block.
+
+The first cell read of every block carries ``out_block_start``.
+
+2.5 Convolutional mode
+----------------------
+
+A convolutional pipe has Nr branches (8 to ROWS) and a unit M (1 to 255).
+Branch r delays its cells by ``Dr = (Nr - 1 - r) * M`` of its own cells. The
+commutator gives each kept cell of the pipe the current branch, then advances
+to the next branch, from Nr - 1 back to 0.
+
+Branch r below Nr - 1 owns a ring of ``Dr + 2`` cell slots in
+``ceil((Dr + 2) / 2)`` words of bank ``r mod 8``. The rings of one bank lie one
+after another from the start of the pipe's range, in branch order. The row
+table holds, for each branch, the ring offset *o* of the next write (0 to
+Dr + 1) and a primed flag. A visit to branch r:
+
+* reads the cell at ring offset ``(o + 2) mod (Dr + 2)``, which was written
+  Dr visits earlier;
+* writes the new cell at offset *o*, and advances *o* by one with wrap.
+
+The read delivers a cell only once the branch is primed, that is once the
+branch has had Dr visits since the pipe started. Until then the visit writes
+and delivers nothing. Branch Nr - 1 has no delay and no ring. Its cells
+bypass the banks and join the read pipeline at the mux stage, in order and
+with the same latency.
+
+A write to an even offset writes the whole word with a zero upper half, since
+the upper slot was read at the previous visit. A write to an odd offset is a
+merge: the writer reads the word through port 1, inserts the cell into the
+upper half and writes the word through port 0. The merge read is issued
+MERGE_LAG (K, 1 to 4) cycles after the cell's own read. While the pipe runs
+in step, the reader is then K branches further on, in another bank. A
+commutator wrap where ``Nr mod 8 = K`` would put them in one bank, so
+software chooses K different from ``Nr mod 8`` of every convolutional pipe.
+K is limited to 4 so that every write lands before the next read of its word
+(section 3).
+
+The pipe starts at the first kept cell of a frame that flags a block start
+for the pipe, at branch 0, with every branch unprimed. A frame that also sets
+the pipe's load-branch flag starts at the given start branch instead. At a
+later frame with the load-branch flag, the first kept cell of the pipe takes
+the start branch, and the commutator goes on from there. The rings keep their
+contents and offsets, so the transmitter's commutator position can be taken
+up at any frame. Loading a start branch s takes up to s cycles, during which
+the pipe's cells wait in the queue.
+
+In convolutional mode a frame that flags a block start closes the interval
+over which the reader's stalls are counted (section 2.7).
+
+2.6 Issue stage and arbitration loop
+------------------------------------
+
+Each cycle the issue stage looks at the head of the input queue. A cell of a
+convolutional pipe carries the read of its branch (none for the bypass
+branch). A cell of a block-mode pipe carries the next read of the block that
+its pipe is reading, when one is ready. In a cycle without a cell at the head,
+the stage issues a read for a block-mode pipe with a block to read, taking the
+pipes in turn. So each pipe's reads keep pace with its writes, and blocks of
+two pipes interleave at the output.
+
+A merge read has priority on its bank. If the read that the stage wants to
+issue falls in the bank of the merge of that cycle, nothing is granted, and
+the cycle counts as one reader stall for the pipe of the blocked read. The
+loop of next branch or row, bank decode, compare with the merge bank and
+grant closes in one cycle of cell_clk.
+
+A grant also needs room in the FIFO for every cell in flight. Cycles lost to
+a full FIFO are not reader stalls.
+
+2.7 Stall and read counts
+-------------------------
+
+For each pipe the block counts the reads that the reader issues and the
+reader stalls. In block mode an interval is the reading of one block, from
+its first read to its last. In convolutional mode it runs from one flagged
+block start of the pipe to the next. At the end of an interval the counts are
+copied to P\ *p*\ _BLOCK_STALLS and P\ *p*\ _BLOCK_READS, and
+STATUS.P\ *p*\ _BLOCK_DONE is set. The specification's limit is one stall in
+sixteen reads over an interval (62,500 per million).
+
+The reference model gives the rates of section 8 for each mode.
+
+3. Read pipeline and write timing
+=================================
+
+The read pipeline is fixed. With the read address presented to the macro in
+cycle 0:
+
+.. table:: Read pipeline
+   :widths: 10 60
+
+   ======= =====================================================
+   cycle   step
+   ======= =====================================================
+   -2      grant in the issue stage (loop flops)
+   -1      row-table read and address forming (address stage)
+   0       read address register drives ``addr1``, macro samples at the end
+   1       data leaves after the falling edge, captured at the end
+   2       eight-way mux and half select, registered at the end
+   3       decompressor, registered at the end
+   4       FIFO write at the end
+   ======= =====================================================
+
+Read latency is five cycles from address issue to the FIFO write, with no
+stall after the grant. An assertion in the RTL holds this figure.
+
+All writes leave the address stage through one write pipeline, so port 0
+sees at most one write a cycle and no two writes collide. For the cell granted
+with its read address in cycle 0, the merge read (if any) is presented in
+cycle K and captured at the end of cycle K + 1, the merged word is formed in
+cycle K + 2, and the write is presented to port 0 in cycle K + 3. A whole-word
+write is presented in cycle K + 3 too.
+
+The next read of a written word comes at least eight grants later, because
+the visits of one branch and the reads of one word in block mode are at least
+eight cycles apart. With K at most 4 the write is sampled at the end of cycle
+7 at the latest, before that read. A read and a write of the same word are
+never sampled at one edge, since the macro's result is then undefined.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+.. table:: Clocks
+
+   ============== ============= ============ ============ =====================
+   clock          port          period       uncertainty  source
+   ============== ============= ============ ============ =====================
+   cell_clk       ``cell_clk``  12.152 ns    0.365 ns     receiver clock generator
+   fec_clk        ``fec_clk``   10.416 ns    0.313 ns     decoder clock generator
+   pclk           ``pclk``      20.0 ns      0.600 ns     APB4
+   scan_*_clk     each clock    40.0 ns      1.200 ns     tester, shift mode only
+   ============== ============= ============ ============ =====================
+
+cell_clk is nine times the 64/7 MHz sample rate of an 8 MHz channel. Setup
+uncertainty is 3% of each period and hold uncertainty is 0.05 ns. The three
+functional clocks are asynchronous to one another.
+
+4.2 Crossings
+-------------
+
+.. table:: Clock-domain crossings
+
+   ======================== ========== ========== ===================================
+   signal                   from       to         scheme
+   ======================== ========== ========== ===================================
+   APB request level        pclk       cell_clk   two-flop synchronizer, held data
+   APB acknowledge level    cell_clk   pclk       two-flop synchronizer, held data
+   cell_clk reset status    cell_rst_n pclk       two-flop synchronizer
+   interrupt                cell_clk   pclk       two-flop synchronizer
+   FIFO write pointer       cell_clk   fec_clk    Gray code, four stages
+   FIFO read pointer        fec_clk    cell_clk   Gray code, four stages
+   FIFO flush request       cell_clk   fec_clk    two-flop synchronizer
+   FIFO flush acknowledge   fec_clk    cell_clk   two-flop synchronizer
+   ======================== ========== ========== ===================================
+
+The FIFO pointers pass through two stages more than the flush handshake. A
+pointer cleared by a reset therefore arrives after the flush request, which
+already blocks new offers, so a stale entry is never offered.
+
+4.3 Resets
+----------
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-flop reset synchronizer in that domain. Another
+domain's reset never acts asynchronously. It reaches the domain through the
+handshakes of section 4.2 and acts at the domain's own clock edge.
+
+``cell_rst_n`` alone
+   Clears the demapper, compressor, queue, issue stage, writer, reader, row
+   tables, configuration, schedule tables and the FIFO's write side. The
+   read side finishes the transfer that it offers (``out_valid`` stays high
+   until ``out_ready``) and then flushes. ``in_ready`` stays low until the
+   read side has acknowledged the flush.
+
+``fec_rst_n`` alone
+   Clears the FIFO's read side and the output register. The write side
+   flushes at its own edge, drops the cells in the FIFO and in the read
+   pipeline, and holds ``in_ready`` low and the issue stage stopped until the
+   read side is out of reset and has acknowledged. The deinterleaver's state
+   is kept, so the cells dropped are lost to the output.
+
+``presetn`` alone
+   Clears the APB slave and its side of the handshake. A register access
+   already passed to the cell_clk domain completes there, whole, and its
+   acknowledge is discarded. A new access waits until that acknowledge has
+   been withdrawn.
+
+No port accepts a transfer while the logic behind it is in reset.
+``in_ready`` is low while the cell_clk domain or the FIFO is in reset or
+flushing. ``out_valid`` is low while the fec_clk domain is in reset. An APB
+access to a register while the cell_clk domain is in reset completes with
+``pslverr`` high and has no effect. A request that was pending across a
+cell_clk reset is answered after it with ``pslverr`` high and no effect.
+
+The minimum length of each reset is 80 ns. The longest chain that a reset
+must cross is the pclk synchronizer of the cell_clk reset status, two stages
+of 20 ns, plus one period for the sampling phase, which gives 60 ns. It is
+rounded up to four pclk periods. The flush handshakes are levels held until
+they are acknowledged, so they set no minimum of their own.
+
+4.4 Modes
+---------
+
+.. table:: Modes
+
+   ======= =========================================================
+   mode    conditions
+   ======= =========================================================
+   func    ``scan_en`` = 0, ``test_mode`` = 0, three functional clocks
+   shift   ``scan_en`` = 1, ``test_mode`` = 1, one 25 MHz tester clock on all three clock pins
+   ======= =========================================================
+
+In shift mode every flop runs on the tester clock, the clock gates are held
+open by ``scan_en``, and ``test_mode`` passes each raw reset pin around its
+reset synchronizer so that the tester controls the resets. The three trees
+are not balanced to one another, so the shift constraints create the tester
+clock once on each pin. No scan chain crosses a clock domain.
+
+5. Port timing
+==============
+
+Every input and output is registered at the clock that carries it. The
+specification's budgets, measured from the mean clock arrival at the port
+registers, are given in doc/interface.rst.
+
+6. Floorplan
+============
+
+The derivations below give the sizes from which the floorplan script starts.
+
+6.1 Outline
+-----------
+
+Utilization is the standard-cell area plus the macro area over the core
+area, on the synthesized netlist, and it starts at 46%. Each macro is
+683.1 um by 416.54 um, 0.2845 mm\ :sup:`2`, so the eight take 2.276 mm\
+:sup:`2`. The core is then ``(2.276 + A_std) / 0.46`` with the aspect ratio
+1.5, where A_std is the synthesized standard-cell area. The outline is fixed
+at RTL freeze, with its figures in section 9.
+
+6.2 Macro array
+---------------
+
+The eight banks form two columns of four rows in the middle of the core. The
+macros are not rotated, because their power ring has met4 on its vertical
+sides and the met5 straps must cross them. The east column is mirrored about
+the vertical axis, so that the port-1 address and control pins of all eight
+banks face the column gap. Rows alternate between normal and mirrored about
+the horizontal axis, so that the read sides of rows 1 and 2 face one channel,
+the write sides of rows 2 and 3 face the next, and the read sides of rows 3
+and 4 face the third.
+
+The channels are at least 60 um wide and the column gap about 100 um. The
+array is then about ``2 * 683 + 100 = 1,466`` um wide and
+``4 * 417 + 3 * 60 = 1,846`` um tall. The column gap holds the loop flops and
+each bank's read address register. The west region holds the input
+registers, demapper, compressor, writer and row tables, with APB and the
+schedule in its north part. The east region holds the read mux,
+decompressor, FIFO and output registers, kept against the array's east face.
+
+6.3 Pins
+--------
+
+Cell input pins are on the west edge, output stream pins on the east edge,
+APB pins on the north edge and test pins on the south edge. ``cell_clk`` and
+``cell_rst_n`` are at the southwest corner. Signals route on met1 to met4.
+
+6.4 Power grid
+--------------
+
+The grid has met1 rails, met4 vertical straps and met5 horizontal straps, and
+the block's supply pins are its met5 straps. Each macro draws 3 mW. The
+static drop limit is 3% of the supply on each rail. This block is the only
+level, so it takes the whole limit.
+
+7. Clock tree and skew schedule
+===============================
+
+cell_clk enters at the southwest corner. A trunk runs north through the west
+region to mid-height, where the west region's taps leave it, then east along
+the write channel between rows 2 and 3 to the column gap, where it splits for
+the array and goes on to the east region. The longest clock path is then
+about 3.4 mm, against about 4.8 mm for a trunk from the array's centre. At the
+slow corner that is about 2.6 ns, within the 4.0 ns insertion limit.
+
+The skew schedule is the file that the clock-tree stage reads
+(flow/skew_schedule.tcl). It gives one target latency at the slow corner for
+each group, with its reason, and the built tree must put every sink of a group
+within 0.25 ns of the target. Every other cell_clk register lies within
+0.8 ns of the others.
+
+.. table:: Skew groups
+
+   ================== ============================================ =====================================
+   group              sinks                                        reason
+   ================== ============================================ =====================================
+   macro clock pins   ``clk0`` and ``clk1`` of all banks, with     the write and address registers ride
+                      each bank's write and read address registers the macro's tap, so port-0 and port-1
+                                                                   pins need no hold fix
+   read capture       the capture register of each bank            data leaves after the falling edge,
+                                                                   so the capture must not be earlier
+                                                                   than the macro by more than the half
+                                                                   cycle's slack
+   loop               the issue stage's grant, branch, row, bank   the loop closes on itself, so skew
+                      and stall flops                              helps only the paths into and out of it
+   ================== ============================================ =====================================
+
+Hold buffers that the schedule causes count against the budget of 8% of
+standard-cell area.
+
+8. Reference model results
+==========================
+
+The reference model (model/tdi_model.py) is bit-exact for the compressor,
+decompressor, demapper and both deinterleaving modes, and it simulates the
+issue stage cycle by cycle to give the reader's stall rate. Its results are
+given in runs/ with the command that made them.
+
+9. Sizing and freeze
+====================
+
+ROWS is set from the first synthesis to come nearest 38,000 cells, within 64
+to 128, and no higher than the largest row count at which one convolutional
+pipe at M = 1 fits its bank (section 2.3). The settings tried and their cell
+counts are recorded in runs/.
