@@ -1,0 +1,375 @@
+# -----------------------------------------------------------------------------
+# test_tdi_model.py
+# Self-tests of the Molfetta-TDI reference model
+# -----------------------------------------------------------------------------
+
+import os
+import random
+import sys
+import traceback
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import tdi_model as m
+
+FILL = (0, 0, 0)
+
+
+# -----------------------------------------------------------------------------
+# Helpers
+# -----------------------------------------------------------------------------
+
+def configure(model, pipe, mode, rows, cols=2, unit=1, split=512, lag=1):
+    if model.mode == [m.MODE_OFF, m.MODE_OFF]:
+        assert not model.apb_write(m.SPLIT, split)
+        assert not model.apb_write(m.MERGE_LAG, lag)
+    assert not model.apb_write(m.rows_reg(pipe), rows)
+    assert not model.apb_write(m.cols_reg(pipe), cols)
+    assert not model.apb_write(m.unit_reg(pipe), unit)
+    assert not model.apb_write(m.mode_reg(pipe), mode)
+
+
+def commit(model, entries, flags):
+    for index, entry in enumerate(entries):
+        assert not model.apb_write(m.SCHED0 + 4 * index, entry)
+    assert not model.apb_write(m.FRAME_CTRL, flags)
+    assert not model.apb_write(m.COMMIT, 1)
+
+
+def random_cells(rng, count):
+    return [(rng.randrange(-2048, 2048), rng.randrange(-2048, 2048), rng.randrange(256))
+            for _ in range(count)]
+
+
+def as_frame(cells):
+    return [c + (k == 0, k == 0) for k, c in enumerate(cells)]
+
+
+def expected(cell):
+    return m.decompress(m.compress(*cell))
+
+
+def idle_every(rng, probability):
+    def idle_cycles():
+        count = 0
+        while rng.random() < probability:
+            count += 1
+        return count
+    return idle_cycles
+
+
+# Transmitter side: branch r delays its cells by r * M, so that every branch
+# sees (Nr - 1) * M in total.
+def conv_interleave(cells, rows, unit, first_branch=0):
+    history = [[] for _ in range(rows)]
+    out = []
+    for k, cell in enumerate(cells):
+        branch = (first_branch + k) % rows
+        history[branch].append(cell)
+        back = len(history[branch]) - 1 - branch * unit
+        out.append(history[branch][back] if back >= 0 else FILL)
+    return out
+
+
+# What the receiver delivers from a transmitted stream, branch by branch.
+def conv_expected(sent, rows, unit, first_branch=0):
+    history = [[] for _ in range(rows)]
+    out = []
+    for k, cell in enumerate(sent):
+        branch = (first_branch + k) % rows
+        history[branch].append(cell)
+        back = len(history[branch]) - 1 - (rows - 1 - branch) * unit
+        if back >= 0:
+            out.append(expected(history[branch][back]))
+    return out
+
+
+def delivered(model, pipe=0):
+    return [(o[1], o[2]) for o in model.output if o[0] == pipe]
+
+
+# -----------------------------------------------------------------------------
+# Cell code
+# -----------------------------------------------------------------------------
+
+CODE_VECTORS = [
+    # i,     q,     csi, code
+    (0,      0,     0,   0x0000),
+    (2047,  -2048,  255, 0xCFE0),
+    (-1,     1,     1,   0x3F80),
+    (100,   -100,   160, 0x1F41),
+    (300,    5,     200, 0x5D00),
+]
+
+DECODE_VECTORS = [
+    # code,  i,     q
+    (0xCFE0, 1984, -2048),
+    (0x3F80, -1,    0),
+    (0x1F41, 62,   -63),
+    (0x5D00, 232,   0),
+]
+
+
+def test_code_vectors():
+    for i, q, csi, code in CODE_VECTORS:
+        assert m.compress(i, q, csi) == code, (i, q, csi, hex(m.compress(i, q, csi)))
+    for code, i, q in DECODE_VECTORS:
+        assert m.decompress(code) == (i, q), hex(code)
+
+
+def test_code_exponent_is_least():
+    rng = random.Random(3)
+    for _ in range(20000):
+        i, q, csi = rng.randrange(-2048, 2048), rng.randrange(-2048, 2048), rng.randrange(256)
+        scaled = [(i * csi) // 256, (q * csi) // 256]
+        code = m.compress(i, q, csi)
+        exponent = code >> 14
+        step = 1 << 2 * exponent
+        for value, out in zip(scaled, m.decompress(code)):
+            assert 0 <= value - out < step
+            assert -64 <= value // step <= 63
+        if exponent:
+            coarse = 1 << 2 * (exponent - 1)
+            assert any(not -64 <= v // coarse <= 63 for v in scaled)
+
+
+# -----------------------------------------------------------------------------
+# Convolutional mode
+# -----------------------------------------------------------------------------
+
+def test_conv_end_to_end():
+    rng = random.Random(5)
+    for rows, unit, lag, idle in ((8, 1, 1, 0.0), (11, 3, 4, 0.4), (17, 2, 2, 0.5), (26, 1, 3, 0.3)):
+        model = m.MolfettaTdi()
+        configure(model, 0, m.MODE_CONV, rows, unit=unit, lag=lag)
+        source = random_cells(rng, rows * (rows - 1) * unit + 40 * rows)
+        sent = conv_interleave(source, rows, unit)
+        commit(model, [m.sched_entry(0, len(sent), 0)], m.frame_ctrl(block_start=(1, 0)))
+        m.feed(model, as_frame(sent), idle_every(rng, idle))
+        m.drain(model)
+        out = delivered(model)
+        assert out == conv_expected(sent, rows, unit), (rows, unit)
+
+        # After the fill the stream is the source, in order
+        fill = len(out) - (len(sent) - rows * (rows - 1) * unit)
+        assert out[fill:] == [expected(c) for c in source[:len(out) - fill]]
+
+
+def test_conv_load_branch():
+    rng = random.Random(6)
+    rows, unit = 12, 2
+    source = random_cells(rng, 2000)
+    sent = conv_interleave(source, rows, unit, first_branch=5)
+    model = m.MolfettaTdi()
+    configure(model, 0, m.MODE_CONV, rows, unit=unit)
+    frames = [sent[0:700], sent[700:1333], sent[1333:]]
+    for number, frame in enumerate(frames):
+        branch = (5 + sum(len(f) for f in frames[:number])) % rows
+        flags = m.frame_ctrl(block_start=(int(number == 0), 0), load_branch=(1, 0),
+                             start_branch=(branch, 0))
+        commit(model, [m.sched_entry(0, len(frame), 0)] if number == 0 else [], flags)
+        m.feed(model, as_frame(frame))
+    m.drain(model)
+    assert delivered(model) == conv_expected(sent, rows, unit, first_branch=5)
+
+
+def test_conv_stalls_keep_data():
+    # Nr mod 8 = 2 with K = 3 stalls when one idle cycle falls in the merge
+    # window at the commutator wrap. The data must come through unchanged.
+    rng = random.Random(7)
+    rows, unit = 10, 1
+    source = random_cells(rng, 3000)
+    sent = conv_interleave(source, rows, unit)
+    model = m.MolfettaTdi()
+    configure(model, 0, m.MODE_CONV, rows, unit=unit, lag=3)
+    commit(model, [m.sched_entry(0, len(sent), 0)], m.frame_ctrl(block_start=(1, 0)))
+    for k, cell in enumerate(as_frame(sent)):
+        if k % rows == 0:
+            model.step(None)
+        while not model.step(cell):
+            pass
+    m.drain(model)
+    assert model.pipes[0].total_stalls > 0
+    assert delivered(model) == conv_expected(sent, rows, unit)
+
+    # The same stream gapless does not stall
+    model = m.MolfettaTdi()
+    configure(model, 0, m.MODE_CONV, rows, unit=unit, lag=3)
+    commit(model, [m.sched_entry(0, len(sent), 0)], m.frame_ctrl(block_start=(1, 0)))
+    m.feed(model, as_frame(sent))
+    assert model.pipes[0].total_stalls == 0
+
+
+def test_conv_capacity():
+    for rows, fits in ((123, True), (124, False)):
+        model = m.MolfettaTdi(rows_max=128)
+        configure(model, 0, m.MODE_CONV, rows, split=512)
+        commit(model, [m.sched_entry(0, 4 * rows, 0)], m.frame_ctrl(block_start=(1, 0)))
+        m.feed(model, as_frame([FILL] * (4 * rows)))
+        m.drain(model)
+        assert bool(model.status & m.P0_CAPACITY) != fits, rows
+        assert m.conv_fits(rows, 1, 512) == fits
+        if not fits:
+            assert len(model.output) < 3 * rows
+
+
+# -----------------------------------------------------------------------------
+# Block mode
+# -----------------------------------------------------------------------------
+
+def block_expected(block, rows, cols):
+    return [expected(block[r * cols + c]) + (r == 0 and c == 0,)
+            for c in range(cols) for r in range(rows)]
+
+
+def test_block_end_to_end():
+    rng = random.Random(8)
+    for rows, cols, idle in ((8, 2, 0.0), (13, 7, 0.3), (40, 50, 0.0), (9, 255, 0.5)):
+        model = m.MolfettaTdi()
+        configure(model, 0, m.MODE_BLOCK, rows, cols=cols)
+        blocks = 3
+        source = random_cells(rng, blocks * rows * cols + 5)
+        commit(model, [m.sched_entry(0, len(source), 0)], m.frame_ctrl(block_start=(1, 0)))
+        m.feed(model, as_frame(source), idle_every(rng, idle))
+        m.drain(model)
+        want = []
+        for b in range(blocks):
+            want += block_expected(source[b * rows * cols:(b + 1) * rows * cols], rows, cols)
+        assert [o[1:] for o in model.output] == want, (rows, cols)
+        assert model.input_stalls == 0
+        assert model.pipes[0].intervals == [(0, rows * cols)] * blocks
+
+
+def test_block_abandon():
+    rng = random.Random(9)
+    rows, cols = 8, 6
+    model = m.MolfettaTdi()
+    configure(model, 0, m.MODE_BLOCK, rows, cols=cols)
+    first = random_cells(rng, 48 + 20)
+    second = random_cells(rng, 48)
+    commit(model, [m.sched_entry(0, 2000, 0)], m.frame_ctrl(block_start=(1, 0)))
+    m.feed(model, as_frame(first))
+    commit(model, [], m.frame_ctrl(block_start=(1, 0)))
+    m.feed(model, as_frame(second) + [FILL + (False, True)] + [FILL + (False, False)] * 47)
+    m.drain(model)
+    assert model.status & m.P0_ABANDON
+    want = block_expected(first[:48], rows, cols) + block_expected(second, rows, cols)
+    assert [o[1:] for o in model.output][:96] == want
+
+
+def test_block_write_rule():
+    model = m.MolfettaTdi()
+    configure(model, 0, m.MODE_BLOCK, 8, cols=4)
+    pipe = model.pipes[0]
+    for _ in range(64):
+        pipe.write(0)
+    assert list(pipe.ready) == [0, 1] and pipe.write_buffer == 0
+    pipe.write(0)
+    assert pipe.write_blocked(False)
+    for _ in range(8):
+        pipe.read()
+    assert pipe.write_blocked(False)
+    assert not pipe.write_blocked(True)
+    pipe.read()
+    assert not pipe.write_blocked(False)
+
+
+def test_block_capacity():
+    model = m.MolfettaTdi()
+    configure(model, 0, m.MODE_BLOCK, 64, cols=32, split=256)
+    assert not model.status & m.P0_CAPACITY
+    model = m.MolfettaTdi()
+    configure(model, 0, m.MODE_BLOCK, 64, cols=33, split=256)
+    assert model.status & m.P0_CAPACITY
+
+
+# -----------------------------------------------------------------------------
+# Demapper and registers
+# -----------------------------------------------------------------------------
+
+def test_schedule_and_swap():
+    model = m.MolfettaTdi()
+    configure(model, 0, m.MODE_CONV, 8, split=256)
+    configure(model, 1, m.MODE_CONV, 8, split=256)
+    entries = [m.sched_entry(2, 3, 1), m.sched_entry(7, 2, 0), m.sched_entry(9, 0, 1),
+               m.sched_entry(10, 5, 0)]
+    commit(model, entries, m.frame_ctrl(block_start=(1, 1)))
+    assert model.apb_write(m.SCHED0, 0)
+    assert model.apb_write(m.FRAME_CTRL, 0)
+    assert not model.apb_write(m.COMMIT, 1)
+    cells = [(16 * k, 0, 255) for k in range(14)]
+    frame = as_frame(cells)
+    frame[4] = frame[4][:3] + (True, False)
+    m.feed(model, frame)
+    assert model.status & m.SWAP and not model.apb_read(m.COMMIT)[0]
+    m.feed(model, as_frame(cells[:3]))
+    assert model.status & m.NO_COMMIT
+    assert model.apb_read(m.FRAME_CELLS)[0] == 14
+    assert model.apb_read(m.FRAME_SYMBOLS)[0] == 2
+    m.drain(model)
+
+    # Cells 2 to 4 and, after the unswapped frame start, cell 2 again go to
+    # pipe 1. The zero-length entry ends the list before cells 10 to 14.
+    assert model.pipes[1].total_reads == 3 + 1
+    assert model.pipes[0].total_reads == 2
+
+
+def test_register_rules():
+    model = m.MolfettaTdi()
+    assert model.apb_read(m.ID) == (m.ID_VALUE, False)
+    assert model.apb_read(m.PARAM)[0] == m.ROWS_DEFAULT | 32 << 8
+    assert model.apb_read(0x068)[1]
+    assert model.apb_write(m.P0_ROWS, 7)
+    assert model.apb_write(m.P0_ROWS, m.ROWS_DEFAULT + 1)
+    assert model.apb_write(m.P0_MODE, 3)
+    assert model.apb_write(m.MERGE_LAG, 5)
+    assert model.apb_write(m.SPLIT, 513)
+    assert not model.apb_write(m.P0_COLS, 0x1234, strb=0x1)
+    assert model.apb_read(m.P0_COLS)[0] == 0x34
+    assert not model.apb_write(m.P0_MODE, m.MODE_BLOCK)
+    assert model.apb_write(m.P0_ROWS, 16)
+    assert model.apb_write(m.SPLIT, 128)
+    assert model.apb_write(m.FRAME_CTRL, m.frame_ctrl(start_branch=(8, 0)))
+    model.status = m.SWAP | m.NO_COMMIT
+    assert not model.apb_write(m.IRQ_EN, m.SWAP)
+    assert model.irq
+    assert not model.apb_write(m.STATUS, m.SWAP)
+    assert model.status == m.NO_COMMIT and not model.irq
+
+
+# -----------------------------------------------------------------------------
+# Issue stage
+# -----------------------------------------------------------------------------
+
+def test_input_queue_depth():
+    # A start branch load of s holds the head for s cycles. In a gapless
+    # burst the queue absorbs 7 of them, and in_ready, taken from the queue
+    # at the start of the cycle, stays low one cycle past the grant.
+    rows, branch = 32, 20
+    model = m.MolfettaTdi()
+    configure(model, 0, m.MODE_CONV, rows)
+    commit(model, [m.sched_entry(0, 3000, 0)], m.frame_ctrl(block_start=(1, 0)))
+    m.feed(model, as_frame([FILL] * 500))
+    assert model.input_stalls == 0
+    commit(model, [], m.frame_ctrl(load_branch=(1, 0), start_branch=(branch, 0)))
+    m.feed(model, as_frame([FILL] * 500))
+    assert model.input_stalls == branch - (m.QUEUE_DEPTH - 1) + 1
+
+
+# -----------------------------------------------------------------------------
+# Plain runner
+# -----------------------------------------------------------------------------
+
+if __name__ == "__main__":
+    tests = [(name, f) for name, f in sorted(globals().items())
+             if name.startswith("test_") and callable(f)]
+    failed = 0
+    for name, function in tests:
+        try:
+            function()
+            print(f"PASS {name}")
+        except Exception:
+            traceback.print_exc()
+            print(f"FAIL {name}")
+            failed += 1
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    sys.exit(1 if failed or not tests else 0)
