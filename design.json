@@ -20,28 +20,79 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "cell_clk", "period_ns": 12.152, "target_ns": 12.152},
-    {"port": "fec_clk", "period_ns": 10.416, "target_ns": 10.416},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "cell_clk",
+      "period_ns": 12.152,
+      "target_ns": 12.152
+    },
+    {
+      "port": "fec_clk",
+      "period_ns": 10.416,
+      "target_ns": 10.416
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "cell_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "cell_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fec_rst_n", "active": "low", "sync": false},
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "fec_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "molfetta_tdi_tb",
-    "files": ["tb/molfetta_tdi_tb.sv"],
+    "files": [
+      "tb/molfetta_tdi_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=block +seed=2",
+      "+test=conv +seed=3",
+      "+test=capacity +seed=4",
+      "+test=schedule +seed=5",
+      "+test=reset_cell +seed=6",
+      "+test=reset_fec +seed=7",
+      "+test=reset_apb +seed=8",
+      "+test=reset_sweep +seed=9",
+      "+test=branch +seed=10",
+      "+test=shared +seed=11"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tdi_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
