@@ -351,11 +351,13 @@ access to a register while the cell_clk domain is in reset completes with
 ``pslverr`` high and has no effect. A request that was pending across a
 cell_clk reset is answered after it with ``pslverr`` high and no effect.
 
-The minimum length of each reset is 80 ns. The longest chain that a reset
-must cross is the pclk synchronizer of the cell_clk reset status, two stages
-of 20 ns, plus one period for the sampling phase, which gives 60 ns. It is
-rounded up to four pclk periods. The flush handshakes are levels held until
-they are acknowledged, so they set no minimum of their own.
+The minimum length of each reset is 80 ns, four pclk periods. Two chains
+set it. The pclk synchronizer of the cell_clk reset status has two stages of
+20 ns plus one period for the sampling phase, 60 ns. A fec_clk reset raises
+the FIFO's read-side acknowledge for as long as it lasts, and the write side
+needs up to four cell_clk periods, about 49 ns, to see it and start the
+flush. Both fit within 80 ns with margin. The other handshakes are levels
+held until they are acknowledged, so they set no minimum of their own.
 
 4.4 Modes
 ---------

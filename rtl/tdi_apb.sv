@@ -79,12 +79,30 @@ module tdi_apb (
   // Access control
   // ---------------------------------------------------------------------------
 
-  logic busy;
-  logic access;
-  logic handshake_idle;
+  logic       busy;
+  logic       access;
+  logic       handshake_idle;
+  logic [1:0] access_cycles;
+  logic       long_enough;
+  logic       refuse;
 
   assign access         = psel && penable && !pready && !busy;
   assign handshake_idle = !req && !ack_sync;
+
+  // No access completes in fewer than six pclk cycles, so that one refused or
+  // cut short by a cell_clk reset is no shorter than one through the handshake.
+  assign long_enough = access_cycles == 2'd3;
+  assign refuse      = !cell_ready && long_enough;
+
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_cycles <= '0;
+    end else if (!psel || pready) begin
+      access_cycles <= '0;
+    end else if (penable && access_cycles != 2'd3) begin
+      access_cycles <= access_cycles + 2'd1;
+    end
+  end
 
   // A request cut off by a cell_clk reset stays up until the cell_clk side
   // answers it, so the four-phase sequence is never broken and a late
@@ -99,28 +117,29 @@ module tdi_apb (
     end else begin
       pready <= 1'b0;
 
-      if (req && ack_sync) begin
+      if (req && ack_sync && !busy) begin
         req <= 1'b0;
       end
 
       if (access) begin
-        if (!cell_ready) begin
+        if (refuse) begin
           pready  <= 1'b1;
           pslverr <= 1'b1;
           prdata  <= '0;
-        end else if (handshake_idle) begin
+        end else if (cell_ready && handshake_idle) begin
           req  <= 1'b1;
           busy <= 1'b1;
         end
       end
 
       if (busy) begin
-        if (ack_sync) begin
+        if (ack_sync && long_enough) begin
+          req     <= 1'b0;
           busy    <= 1'b0;
           pready  <= 1'b1;
           pslverr <= ack_slverr;
           prdata  <= ack_rdata;
-        end else if (!cell_ready) begin
+        end else if (refuse) begin
           busy    <= 1'b0;
           pready  <= 1'b1;
           pslverr <= 1'b1;
