@@ -1,0 +1,79 @@
+# =============================================================================
+# skew_schedule.tcl
+# Clock latency targets for the cell_clk tree
+# =============================================================================
+
+# Targets are first estimates from the trunk length, about 2.6 ns to the
+# column gap at the slow corner, and are to be revised from the first tree.
+
+set skew_clock    cell_clk
+set skew_window   0.25
+set other_window  0.80
+set latency_limit 4.00
+
+# =============================================================================
+# Groups
+# =============================================================================
+
+set skew_groups {
+    macro_clock {
+        target 2.40
+        sinks {
+            u_bank*.u_sram/clk0
+            u_bank*.u_sram/clk1
+            u_bank*.wr_en_q*
+            u_bank*.wr_addr_q*
+            u_bank*.wr_data_q*
+            u_bank*.rd_en_q*
+            u_bank*.rd_addr_q*
+        }
+        reason "The port registers ride the macro's own tap, so the port-0 and
+                port-1 pins need no hold buffers."
+    }
+    read_capture {
+        target 2.40
+        sinks {
+            u_bank*.cap_en_q*
+            u_bank*.cap_data*
+        }
+        reason "Read data leaves after the falling edge, so the capture must not
+                be earlier than the macro by more than the half cycle's slack.
+                Level with the macro, the capture-to-mux path keeps its full
+                cycle."
+    }
+    loop {
+        target 2.40
+        sinks {
+            u_reader.loop_*
+        }
+        reason "The arbitration loop closes on itself, so skew within it buys
+                nothing. Its flops sit in the column gap beside the read address
+                registers and share their target, so the grant-to-address path
+                is not skewed either."
+    }
+}
+
+# The capture flops take their name from the bank's cap_data output after
+# flat synthesis, so the pattern follows the netlist rather than cap_q.
+
+# =============================================================================
+# Access
+# =============================================================================
+
+proc skew_group_sinks {group} {
+    set sinks {}
+    foreach pattern [dict get $::skew_groups $group sinks] {
+        if {[string match */clk? $pattern]} {
+            set found [get_pins -quiet $pattern]
+        } else {
+            set found [get_pins -quiet $pattern/CLK]
+        }
+        if {![llength $found]} { error "skew_schedule: $group pattern $pattern matches no clock pin" }
+        lappend sinks {*}$found
+    }
+    return $sinks
+}
+
+proc skew_group_target {group} {
+    dict get $::skew_groups $group target
+}

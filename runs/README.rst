@@ -1,0 +1,22 @@
+.. ===========================================================================
+.. README.rst
+.. Table of the implementation runs
+.. ===========================================================================
+
+=================
+Implementation runs
+=================
+
+Each run that decided something is listed below, with its record where it
+has one. Slack is in ns at the slow corner (setup) and the fast corner
+(hold), from OpenROAD's placement estimate. A dash marks a figure that the
+stage does not give.
+
+.. table:: Runs
+
+   ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================
+   run  commit     stage        WNS cell_clk     TNS          hold WNS    overflow  DRC   std area um2  record
+   ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================
+   1    fcd0707    synthesis    -                -            -           -         -     367,164       synthesis_rows.rst
+   2    fcd0707    global place -204.3           -3,192,222   +0.096      -         -     516,323       global_place_first.rst
+   ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================
