@@ -1698,6 +1698,16 @@ module molfetta_tdi_tb;
     wait_drain();
     ready_mode       = 0;
     withdraw_percent = 0;
+
+    // Rows of odd length that end exactly where the other pipe takes over
+    plan.delete();
+    for (int k = 0; k < 4; k++) begin
+      plan.push_back(subslice(72 * k, 45, 0));
+      plan.push_back(subslice(72 * k + 45, 27, 1));
+    end
+    send_frame(288, frame_control(1, 1));
+    repeat (3) send_frame(288, frame_control(0, 0));
+    wait_drain();
     handler_run      = 1'b0;
     wait_pclk(40);
     if (!status_value[ST_ABANDON] || !status_value[ST_ABANDON + 1])
@@ -1711,6 +1721,9 @@ module molfetta_tdi_tb;
   // ===========================================================================
   task automatic test_conv();
     logic [31:0] stalls;
+    logic [31:0] reads;
+    logic [31:0] later_stalls;
+    logic [31:0] later_reads;
 
     // M = 1 and M = 3 side by side, merge lag 1
     configure_conv(0, 8, 1);
@@ -1743,6 +1756,31 @@ module molfetta_tdi_tb;
     reg_read(addr_stalls(0), stalls);
     if (stalls != 0) fail($sformatf("one Nr = 8 pipe in step counted %0d reader stalls", stalls));
     check_status_quiet(8'hFF);
+
+    // Merge lag equal to Nr mod 8, so reads wait at the commutator wrap.
+    // The counts must then hold until the next interval closes.
+    for (int p = 0; p < 2; p++) begin
+      pipes_off();
+      reg_write(ADDR_MERGE_LAG, 32'd4);
+      configure_conv(p, 12, 1);
+      plan = {subslice(0, 600, p)};
+      send_frame(600, frame_control(p == 0, p == 1));
+      send_frame(600, frame_control(0, 0));
+      send_frame(600, frame_control(p == 0, p == 1));
+      wait_drain();
+      reg_read(addr_stalls(p), stalls);
+      reg_read(addr_reads(p), reads);
+      report_interval(p, int'(stalls[23:0]), int'(reads[23:0]));
+      if (stalls == 0) fail($sformatf("pipe %0d with merge lag 4 at Nr 12 counted no reader stall", p));
+      send_frame(600, frame_control(0, 0));
+      wait_drain();
+      reg_read(addr_stalls(p), later_stalls);
+      reg_read(addr_reads(p), later_reads);
+      if (later_stalls !== stalls || later_reads !== reads)
+        fail($sformatf("pipe %0d counts changed inside an interval: %0d / %0d, then %0d / %0d",
+                       p, stalls, reads, later_stalls, later_reads));
+    end
+    check_status_quiet(8'hFF);
   endtask
 
   // ===========================================================================
@@ -1756,6 +1794,10 @@ module molfetta_tdi_tb;
     int lag;
     int other_rows;
     int other_unit;
+    int spare;
+    int kept_start;
+    int reserve;
+    int spare_start;
 
     // Block mode at the largest block of the whole memory, pipe 1 left no range
     rows = rows_param;
@@ -1780,36 +1822,45 @@ module molfetta_tdi_tb;
     wait_drain();
     check_status_quiet(8'hFF);
 
-    // Convolutional mode at the largest depth that leaves pipe 1 a few words
-    pipes_off();
-    rows = rows_param;
-    while (conv_need(rows, 1) > WORDS - 8) rows--;
-    unit = 1;
-    while (unit < 255 && conv_need(rows, unit + 1) <= WORDS - 8) unit++;
-    need = conv_need(rows, unit);
-    other_rows = 16;
-    other_unit = 1;
-    while (other_unit < 255 && !(ring_end(other_rows, other_unit, 0) <= WORDS - need &&
-                                  conv_need(other_rows, other_unit) > WORDS - need)) other_unit++;
-    lag = 1;
-    while (lag == rows % 8 || lag == other_rows % 8) lag++;
-    note($sformatf("convolutional pipe 0 at Nr %0d M %0d using %0d words, pipe 1 Nr %0d M %0d over %0d words",
-                   rows, unit, need, other_rows, other_unit, WORDS - need));
-    reg_write(ADDR_SPLIT, 32'(need));
-    reg_write(ADDR_MERGE_LAG, 32'(lag));
-    configure_conv(0, rows, unit);
-    configure_conv(1, other_rows, other_unit);
-    plan = {subslice(0, 1300, 0), subslice(1300, 150, 1)};
-    send_frame(1500, frame_control(1, 1, 0, 1, 0, 12));
-    // The last ring of every bank, which ends at the range limit in bank 0,
-    // delays by at most 8 * M and must deliver
-    while (kept_cells[0] < 1300 + (8 * unit + 2) * rows)
-      send_frame(1500, frame_control(0, 0));
-    send_frame(600, frame_control(0, 0));
-    wait_drain();
-    if (!status_value[ST_CAPACITY + 1]) fail("pipe 1 over its range did not flag capacity");
-    if (status_value[ST_CAPACITY]) fail("pipe 0 at its largest legal depth flagged capacity");
-    check_status_quiet(8'hFF);
+    // Convolutional mode at the largest depth, each pipe in turn fully primed.
+    // The second pass leaves the other pipe 17 words, so that it stops at a
+    // later ring after its bypass branch has delivered.
+    for (int deep = 0; deep < 2; deep++) begin
+      reserve = deep ? 17 : 0;
+      rows = rows_param;
+      while (conv_need(rows, 1) > WORDS - reserve) rows--;
+      unit = 1;
+      while (unit < 255 && conv_need(rows, unit + 1) <= WORDS - reserve) unit++;
+      need = conv_need(rows, unit);
+      other_rows = 16;
+      other_unit = 1;
+      while (other_unit < 255 && !(ring_end(other_rows, other_unit, 0) <= WORDS - need &&
+                                    conv_need(other_rows, other_unit) > WORDS - need)) other_unit++;
+      lag = 1;
+      while (lag == rows % 8 || lag == other_rows % 8) lag++;
+      note($sformatf("convolutional pipe %0d at Nr %0d M %0d using %0d words, other pipe Nr %0d M %0d over %0d words",
+                     deep, rows, unit, need, other_rows, other_unit, WORDS - need));
+      spare       = 1 - deep;
+      kept_start  = kept_cells[deep];
+      spare_start = outputs[spare];
+      pipes_off();
+      reg_write(ADDR_SPLIT, 32'(deep ? WORDS - need : need));
+      reg_write(ADDR_MERGE_LAG, 32'(lag));
+      configure_conv(deep, rows, unit);
+      configure_conv(spare, other_rows, other_unit);
+      plan = {subslice(0, 1900, deep), subslice(1900, 100, spare)};
+      send_frame(2000, deep ? frame_control(1, 1, 1, 0, 12, 0) : frame_control(1, 1, 0, 1, 0, 12));
+      while (kept_cells[deep] - kept_start < ((rows - 1) * unit + 2) * rows)
+        send_frame(2000, frame_control(0, 0));
+      send_frame(600, frame_control(0, 0));
+      wait_drain();
+      if (!status_value[ST_CAPACITY + spare]) fail($sformatf("pipe %0d over its range did not flag capacity", spare));
+      if (status_value[ST_CAPACITY + deep])
+        fail($sformatf("pipe %0d at its largest legal depth flagged capacity", deep));
+      if (deep == 1 && outputs[spare] == spare_start)
+        fail("over-range pipe delivered nothing from its bypass branch before stopping");
+      check_status_quiet(8'hFF);
+    end
 
     // Bypass branch of pipe 0 right below the range of pipe 1
     pipes_off();
@@ -2024,9 +2075,9 @@ module molfetta_tdi_tb;
     wait_frame_started();
     #(1200.0);
 
-    // Reset held for 2 us while an output cell waits, with an access inside it
+    // Reset held for 2 us with the FIFO full, with an access inside it
     ready_mode = 2;
-    #(300.0);
+    #(1500.0);
     offered = out_valid;
     drive_cell_reset(1'b0);
     flush_input();
@@ -2073,12 +2124,18 @@ module molfetta_tdi_tb;
     first_access_after(ADDR_ID);
     check_reset_values();
 
-    // The block works again after reconfiguration
+    // A gapless block burst after reconfiguration never stalls the input
     reg_write(ADDR_IRQ_EN, 32'h03);
-    reset_traffic_setup();
-    send_frame(400, frame_control(1, 1));
-    send_frame(400, frame_control(0, 1));
+    configure_block(0, 16, 20);
+    plan = {subslice(0, 500, 0)};
+    count_stalls = 1'b1;
+    send_frame(500, frame_control(1, 0));
+    repeat (2) send_frame(500, frame_control(0, 0));
     wait_drain();
+    count_stalls = 1'b0;
+    if (input_stall_cycles != 0)
+      fail($sformatf("gapless block burst after cell_rst_n stalled the input for %0d cycles", input_stall_cycles));
+    if (blocks_emitted[0] < 4) fail("burst after cell_rst_n emitted too few blocks");
     check_status_quiet(8'hFF);
   endtask
 
@@ -2332,6 +2389,15 @@ module molfetta_tdi_tb;
       start_branch = tx_position % rows;
       if (f % 3 == 1) send_branch_frame(frame_control(0, 0, 0, 1, 0, start_branch), rows, unit);
       else send_branch_frame(frame_control(0, 0), rows, unit);
+    end
+
+    // Cells lost upstream, then a later frame takes the transmitter branch up.
+    // The rings of the skipped branches now lag, so only the model is compared.
+    check_tags[1] = 1'b0;
+    for (int f = 0; f < 5; f++) begin
+      repeat (1 + rnd(rows - 1)) void'(transmit(rows, unit));
+      start_branch = tx_position % rows;
+      send_branch_frame(frame_control(0, 0, 0, 1, 0, start_branch), rows, unit);
     end
     wait_drain();
     if (outputs[1] < 600) fail($sformatf("start branch scenario delivered only %0d pipe-1 cells", outputs[1]));
