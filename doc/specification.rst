@@ -3,9 +3,9 @@
 .. Molfetta-TDI functional and physical specification
 .. ===========================================================================
 
-==========================================
+============================================
 Molfetta-TDI pipe demapper and deinterleaver
-==========================================
+============================================
 
 1. Design
 =========

@@ -45,6 +45,9 @@ RTL's timing.
 3. Open
 =======
 
-The place stage's repair_design did not finish within 40 minutes on this
-database, in two attempts; the cause was not found in this session. No
-placed timing figure is therefore given yet.
+The place stage's repair_design, run after buffer_ports with fanout, slew
+and capacitance margins, had not finished after 40 minutes in two attempts.
+A plain repair_design on a copy of the same database finished in 26 minutes
+on 4 threads and left cell_clk at -9.26 ns, which led to the synthesis
+change recorded in synthesis_adders.rst. Why the margined repair stalls was
+not found in this session.
