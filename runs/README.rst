@@ -21,4 +21,5 @@ stage does not give.
    2    fcd0707    global place -204.3           -3,192,222   +0.096      -         -     516,323       global_place_first.rst
    3    fcd0707    repair       -9.26            -2,609       -           -         -     -             synthesis_adders.rst
    4    5e271d5    synthesis    +1.42 (ideal)    -            -           -         -     366,619       synthesis_adders.rst
+   5    5e271d5    global place -37.15           -53,477      +0.072      -         -     -             CI run, make test
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================
