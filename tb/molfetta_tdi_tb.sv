@@ -249,6 +249,7 @@ module molfetta_tdi_tb;
   bit          frame_counts_known;
   bit          first_of_frame [2];
   int          frames_accepted;
+  int          frame_first_cell;
   int          frames_pushed;
   realtime     last_frame_time;
   int          cells_accepted;
@@ -542,6 +543,7 @@ module molfetta_tdi_tb;
       end
       first_of_frame  = '{1'b1, 1'b1};
       frames_accepted++;
+      frame_first_cell = cells_accepted;
       last_frame_time = $realtime;
     end else if (cell_index < 65535) begin
       cell_index++;
@@ -1559,6 +1561,19 @@ module molfetta_tdi_tb;
     report_interval(p, int'(stalls[23:0]), int'(reads[23:0]));
   endtask
 
+  // Counts of a closed block, read while the pipe reads its next block
+  task automatic check_held_counts(int p, int offset);
+    logic [31:0] stalls;
+    logic [31:0] reads;
+    wait_frame_started();
+    while (cells_accepted < frame_first_cell + offset) @(posedge cell_clk);
+    reg_read(addr_stalls(p), stalls);
+    reg_read(addr_reads(p), reads);
+    if (reads[23:0] != 24'(mirror_rows[p] * mirror_cols[p]) || (!conv_seen && stalls != 0))
+      fail($sformatf("pipe %0d inside a block read: BLOCK_STALLS %0d, BLOCK_READS %0d, expected 0 and %0d",
+                     p, stalls, reads, mirror_rows[p] * mirror_cols[p]));
+  endtask
+
   // Serves BLOCK_DONE from irq while traffic runs
   task automatic block_done_handler();
     logic [31:0] value;
@@ -1627,6 +1642,7 @@ module molfetta_tdi_tb;
     plan = {subslice(0, 1500, 0)};
     send_frame(1500, frame_control(1, 0));
     repeat (3) send_frame(1500, frame_control(0, 0));
+    check_held_counts(0, 200);
     wait_drain();
     check_status_quiet(8'h3F);
     if (blocks_emitted[0] != 3) fail($sformatf("block burst emitted %0d blocks", blocks_emitted[0]));
@@ -1714,6 +1730,23 @@ module molfetta_tdi_tb;
       fail("scenario did not abandon a block on each pipe");
     check_status_quiet(8'hFF);
     if (withdrawn_cells == 0) fail("scenario withdrew no input cell");
+
+    // Block mode on pipe 1 alone, then on each pipe beside a convolutional one
+    for (int phase = 0; phase < 3; phase++) begin
+      pipes_off();
+      if (phase == 0) begin
+        configure_block(1, 16, 9);
+        plan = {subslice(20, 250, 1)};
+      end else begin
+        configure_block(phase - 1, 16, 9);
+        configure_conv(2 - phase, 8, 2);
+        plan_alternating(300, 40, 8, 1'b1, phase - 1);
+      end
+      send_frame(300, frame_control(1, 1));
+      repeat (3) send_frame(300, frame_control(0, 0));
+      wait_drain();
+      check_status_quiet(8'hFF);
+    end
   endtask
 
   // ===========================================================================
@@ -2402,6 +2435,43 @@ module molfetta_tdi_tb;
     wait_drain();
     if (outputs[1] < 600) fail($sformatf("start branch scenario delivered only %0d pipe-1 cells", outputs[1]));
     check_status_quiet(8'hFF);
+
+    // Both pipes convolutional, pipe 0 started at a branch while pipe 1 runs,
+    // then start branches loaded at later frames on either pipe
+    pipes_off();
+    configure_conv(0, 10, 1);
+    configure_conv(1, rows, unit);
+    plan = {subslice(0, 200, 0), subslice(230, 171, 1)};
+    send_frame(520, frame_control(0, 1));
+    send_frame(520, frame_control(1, 0, 1, 0, 7, 0));
+    for (int f = 0; f < 10; f++) begin
+      if (f == 5) send_frame(520, frame_control(1, 1, 1, 1, 2, 9));
+      else send_frame(520, frame_control(0, 0, f % 2 == 0, f % 3 == 0, rnd(10), rnd(rows)));
+    end
+    wait_drain();
+    check_status_quiet(8'hFF);
+
+    // Gapless pipe loaded just behind and just ahead of its commutator, so
+    // that the load meets writes still in flight, beside a block pipe
+    for (int p = 0; p < 2; p++) begin
+      int here = 0;
+      int target;
+      int length;
+      pipes_off();
+      reg_write(ADDR_MERGE_LAG, 32'd4);
+      configure_conv(p, 10, 1);
+      configure_block(1 - p, 8, 6);
+      for (int f = 0; f < 14; f++) begin
+        target = f == 0 ? 0 : (here + 10 + (f % 4 == 3 ? 1 : -1 - f % 3)) % 10;
+        length = 200 + (12 + f % 3 - target) % 10;
+        plan   = {subslice(0, 100, p), subslice(100, 48, 1 - p), subslice(148, length - 100, p)};
+        send_frame(length + 48, frame_control(f == 0, f == 0, p == 0 && f > 0, p == 1 && f > 0,
+                                              p == 0 ? target : 0, p == 1 ? target : 0));
+        here = (target + length) % 10;
+      end
+      wait_drain();
+      check_status_quiet(8'hFF);
+    end
   endtask
 
   // ===========================================================================
@@ -2419,6 +2489,8 @@ module molfetta_tdi_tb;
     plan = {subslice(0, 808, 0), subslice(808, 192, 1)};
     send_frame(1000, frame_control(1, 1));
     repeat (5) send_frame(1000, frame_control(0, 0));
+    check_held_counts(0, 100);
+    check_held_counts(1, 860);
     wait_drain();
     handler_run = 1'b0;
     wait_pclk(40);
