@@ -167,8 +167,10 @@ module tdi_async_fifo (
     end
   end
 
-  always_ff @(posedge rclk) begin
-    if (offer) begin
+  always_ff @(posedge rclk or negedge rrst_n) begin
+    if (!rrst_n) begin
+      r_data <= '0;
+    end else if (offer) begin
       r_data <= storage[rptr[4:0]];
     end
   end

@@ -2472,6 +2472,24 @@ module molfetta_tdi_tb;
       wait_drain();
       check_status_quiet(8'hFF);
     end
+
+    // Loads of branch 0 from branch 5, each right behind block writes of the
+    // other pipe. The block pipe reads nothing, so a load of branch 0 must
+    // cost no cycle and the gapless input must never stall.
+    pipes_off();
+    reg_write(ADDR_MERGE_LAG, 32'd4);
+    configure_block(0, 8, 200);
+    configure_conv(1, 16, 1);
+    plan = {subslice(0, 60, 0), subslice(60, 21, 1)};
+    input_stall_cycles = 0;
+    count_stalls       = 1'b1;
+    send_frame(81, frame_control(1, 1), 1'b1, 1'b1, 1'b0);
+    repeat (11) send_frame(81, frame_control(0, 0, 0, 1, 0, 0), 1'b1, 1'b1, 1'b0);
+    wait_drain();
+    count_stalls = 1'b0;
+    if (input_stall_cycles != 0)
+      fail($sformatf("loads of branch 0 stalled the gapless input for %0d cycles", input_stall_cycles));
+    check_status_quiet(8'hFF);
   endtask
 
   // ===========================================================================
