@@ -16,9 +16,9 @@ ORFS_NET   = $(ORFS_WORK)/results/sky130hd/molfetta_tdi/base/1_2_yosys.v
 OPENROAD   = BUILD_DIR=$(abspath $(BUILD_DIR)) openroad -no_init -exit -threads $(THREADS)
 STAMPS     = $(BUILD_DIR)/stamps
 
-.PHONY: all views synth floorplan pdn scan gpl place check check-place image ci clean FORCE
+.PHONY: all views synth floorplan pdn scan gpl place cts global-route detail-route final gds check check-place image ci clean FORCE
 
-all: place
+all: gds
 
 # =============================================================================
 # Content stamps
@@ -63,6 +63,18 @@ $(STAMPS)/gpl.sum: $(STAMPS)/scan.sum FORCE
 $(STAMPS)/place.sum: $(STAMPS)/gpl.sum FORCE
 	$(call stamp,place,flow/place.tcl constraints/func.sdc $(STAMPS)/gpl.sum)
 
+$(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
+	$(call stamp,cts,flow/cts.tcl flow/skew_schedule.tcl constraints/func.sdc $(STAMPS)/place.sum)
+
+$(STAMPS)/global_route.sum: $(STAMPS)/cts.sum FORCE
+	$(call stamp,global_route,flow/global_route.tcl constraints/func.sdc $(STAMPS)/cts.sum)
+
+$(STAMPS)/detail_route.sum: $(STAMPS)/global_route.sum FORCE
+	$(call stamp,detail_route,flow/detail_route.tcl $(STAMPS)/global_route.sum)
+
+$(STAMPS)/final.sum: $(STAMPS)/detail_route.sum FORCE
+	$(call stamp,final,flow/final.tcl $(STAMPS)/detail_route.sum)
+
 # =============================================================================
 # Stages
 # =============================================================================
@@ -102,6 +114,43 @@ place: $(BUILD_DIR)/5_place.odb
 $(BUILD_DIR)/5_place.odb: $(STAMPS)/place.sum $(BUILD_DIR)/5_1_global_place.odb
 	$(call run_stage,place,5_place)
 
+cts: $(BUILD_DIR)/6_cts.odb
+$(BUILD_DIR)/6_cts.odb: $(STAMPS)/cts.sum $(BUILD_DIR)/5_place.odb
+	$(call run_stage,cts,6_cts)
+
+global-route: $(BUILD_DIR)/7_global_route.odb
+$(BUILD_DIR)/7_global_route.odb: $(STAMPS)/global_route.sum $(BUILD_DIR)/6_cts.odb
+	$(call run_stage,global_route,7_global_route)
+
+detail-route: $(BUILD_DIR)/8_detail_route.odb
+$(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/detail_route.sum $(BUILD_DIR)/7_global_route.odb
+	$(call run_stage,detail_route,8_detail_route)
+
+final: $(BUILD_DIR)/9_final.odb
+$(BUILD_DIR)/9_final.odb: $(STAMPS)/final.sum $(BUILD_DIR)/8_detail_route.odb
+	$(call run_stage,final,9_final)
+
+# =============================================================================
+# GDS
+# =============================================================================
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+SRAM_GDS     = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+STREAM_LEFS  = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+               $(abspath $(BUILD_DIR))/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+# The layer file names its LEFs relative to the DEF, so it is made beside it
+gds: $(BUILD_DIR)/9_final.gds
+$(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
+	    --output $(BUILD_DIR)/stream.lyt --lef-files $(STREAM_LEFS) --reference-dir $(abspath $(BUILD_DIR))
+	klayout -zz -rd design_name=molfetta_tdi -rd in_def=$(abspath $(BUILD_DIR))/9_final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)" -rd seal_file="" \
+	    -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(BUILD_DIR))/stream.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/logs/9_gds.log
+	@if grep -qiE 'error|warning.*(not found|missing)' $(BUILD_DIR)/logs/9_gds.log; then \
+	    echo "gds: the stream log reports missing views"; rm -f $@; exit 1; fi
+
 # =============================================================================
 # Checks and pictures
 # =============================================================================
@@ -119,6 +168,83 @@ $(BUILD_DIR)/5_place.png: $(BUILD_DIR)/5_place.odb flow/image.tcl flow/image.py
 
 # CI runs the flow through global placement only
 ci: check
+
+layout-image: $(BUILD_DIR)/9_final.png
+$(BUILD_DIR)/9_final.png: $(BUILD_DIR)/9_final.gds flow/layout_image.py
+	klayout -zz -r flow/layout_image.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sky130hd.lyp -rd out=$@
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+HANDOFF      = $(BUILD_DIR)/handoff
+VIEW_STAGE  ?= 9_final
+VIEW_CORNERS = slow fast typical
+VIEW_MODES   = func shift
+VIEW_INPUTS  = $(STAMPS)/handoff.sum $(BUILD_DIR)/$(VIEW_STAGE).odb $(BUILD_DIR)/views/.done
+VIEW_RUN     = BUILD_DIR=$(abspath $(BUILD_DIR)) VIEW_STAGE=$(VIEW_STAGE) openroad -no_init -exit -threads $(THREADS) flow/views.tcl
+VIEW_CHECK   = BUILD_DIR=$(abspath $(BUILD_DIR)) sta -no_init -exit flow/views.tcl
+
+.PHONY: views-handoff
+
+$(STAMPS)/handoff.sum: $(STAMPS)/final.sum FORCE
+	$(call stamp,handoff,flow/views.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc $(STAMPS)/final.sum)
+
+views-handoff: $(HANDOFF)/molfetta_tdi.lef $(HANDOFF)/molfetta_tdi.v $(HANDOFF)/molfetta_tdi.gds \
+               $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/molfetta_tdi_$(corner).lib) \
+               $(foreach mode,$(VIEW_MODES),$(HANDOFF)/molfetta_tdi_$(mode).sdc)
+
+$(HANDOFF)/molfetta_tdi.lef $(HANDOFF)/molfetta_tdi.v $(HANDOFF)/molfetta_tdi_pg.v &: $(VIEW_INPUTS)
+	@mkdir -p $(BUILD_DIR)/logs
+	VIEW_WRITE="lef netlist" $(VIEW_RUN) 2>&1 | tee $(BUILD_DIR)/logs/views_abstract.log
+
+# One session per corner, with only that corner's Liberty loaded; the model
+# is read back in sta before it counts as made
+$(HANDOFF)/molfetta_tdi_%.spef $(HANDOFF)/molfetta_tdi_%.lib: $(VIEW_INPUTS)
+	@mkdir -p $(BUILD_DIR)/logs
+	VIEW_CORNER=$* VIEW_WRITE="spef lib" $(VIEW_RUN) 2>&1 | tee $(BUILD_DIR)/logs/views_$*.log
+	@if grep -E '^\[WARNING STA-[0-9]+\].* not found' $(BUILD_DIR)/logs/views_$*.log; then \
+	    echo "views: the constraints name objects that do not exist"; rm -f $(HANDOFF)/molfetta_tdi_$*.lib; exit 1; fi
+	VIEW_CORNER=$* VIEW_WRITE=check $(VIEW_CHECK) 2>&1 | tee $(BUILD_DIR)/logs/views_$*_check.log \
+	    || { rm -f $(HANDOFF)/molfetta_tdi_$*.lib; exit 1; }
+
+$(HANDOFF)/molfetta_tdi_%.sdc: $(VIEW_INPUTS) $(HANDOFF)/molfetta_tdi_slow.spef $(HANDOFF)/molfetta_tdi_fast.spef
+	VIEW_MODE=$* VIEW_WRITE=sdc $(VIEW_RUN) 2>&1 | tee $(BUILD_DIR)/logs/views_sdc_$*.log
+	@if grep -E '^\[WARNING STA-[0-9]+\].* not found' $(BUILD_DIR)/logs/views_sdc_$*.log; then \
+	    echo "views: the constraints name objects that do not exist"; rm -f $@; exit 1; fi
+
+$(HANDOFF)/molfetta_tdi.gds: $(BUILD_DIR)/9_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+NETLIST    ?= $(BUILD_DIR)/9_final.v
+FINAL_SPEF ?= $(BUILD_DIR)/handoff/molfetta_tdi_slow.spef
+
+.PHONY: signoff signoff-run own-checks scan-shift reset-xprop check-clock check-hold
+
+# Run with make -k, so that every check runs whatever fails before it
+signoff: signoff-run views-handoff own-checks
+
+signoff-run: $(BUILD_DIR)/9_final.gds
+	signoff run $(SIGNOFF_CONFIG)
+
+own-checks: check scan-shift reset-xprop check-clock check-hold
+
+scan-shift: $(BUILD_DIR)/9_final.odb
+	python3 scripts/scan_shift.py $(NETLIST)
+
+reset-xprop:
+	python3 scripts/reset_xprop.py
+
+check-clock: $(BUILD_DIR)/9_final.odb $(FINAL_SPEF)
+	CHECK_ODB=$< CHECK_SPEF=$(FINAL_SPEF) openroad -no_init -exit scripts/check_clock_tree.tcl
+
+check-hold: $(BUILD_DIR)/9_final.odb
+	CHECK_ODB=$< openroad -no_init -exit scripts/check_hold_area.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)

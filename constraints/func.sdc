@@ -35,7 +35,14 @@ if {![info exists ::test_controls_free] || !$::test_controls_free} {
 # Drivers, loads and derates
 # =============================================================================
 
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# Block models are written with the clock ports undriven, because
+# write_timing_model counts their driving cell into every arc
+if {[info exists ::clock_ports_undriven] && $::clock_ports_undriven} {
+    set driven_inputs [all_inputs -no_clocks]
+} else {
+    set driven_inputs [all_inputs]
+}
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X $driven_inputs
 set_load 0.015 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay

@@ -18,24 +18,26 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Electrical repair
 # =============================================================================
 
+# One tie cell per load, beside it; a shared tie drove all 32 wmask0 pins
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
-repair_design -slew_margin 10 -cap_margin 10
+repair_design
 
-# =============================================================================
-# Timing-driven placement on the buffered netlist
-# =============================================================================
-
-global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+report_stage_slack repaired
+save_stage 5_2_repaired
 
 # =============================================================================
 # Timing repair at slow and fast together
 # =============================================================================
 
+# Clocks are ideal here, so only setup is repaired; hold waits for the tree
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # =============================================================================
 # Legalization
@@ -45,22 +47,18 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
-check_power_grid -net VDD
-check_power_grid -net VSS
+
+# Written before the grid check, so that a failure can be inspected
+write_db [file join $build_dir 5_place_unchecked.odb]
+check_power_grid -net VDD -error_file [file join $build_dir 5_place_VDD.rpt]
+check_power_grid -net VSS -error_file [file join $build_dir 5_place_VSS.rpt]
 
 # =============================================================================
 # Reports
 # =============================================================================
 
 estimate_parasitics -placement
-foreach clock {cell_clk fec_clk pclk} {
-    foreach corner {slow fast} {
-        set side [expr {$corner eq "slow" ? "max" : "min"}]
-        set path [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1 -corner $corner -path_delay $side]
-        set slack [expr {[llength $path] ? [format %.3f [get_property [lindex $path 0] slack]] : "none"}]
-        puts "place: $clock $corner [expr {$side eq "max" ? "setup" : "hold"}] slack $slack"
-    }
-}
+report_stage_slack place
 report_tns
 report_wns
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -287,9 +287,10 @@ proc build_tree {net} {
         set groups [split_by_location $loads [expr {int(ceil(double([llength $loads]) / $tree_fanout))}]]
         set index 0
         foreach group $groups {
+            # Buffer and net names differ, as Verilog requires
             set name "[$net getName]_tree${level}_$index"
             set buffer [odb::dbInst_create $block $master $name]
-            set output [odb::dbNet_create $block $name]
+            set output [odb::dbNet_create $block ${name}_out]
             foreach iterm $group { $iterm disconnect; $iterm connect $output }
             [$buffer findITerm X] connect $output
             [$buffer findITerm A] connect $net

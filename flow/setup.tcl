@@ -89,6 +89,10 @@ proc read_constraints {} {
 
     set ::test_controls_free 1
     read_sdc [file join $project_root constraints func.sdc]
+
+    # Probe cells carry metal on every layer up to met5, and lpflow cells
+    # belong to other supplies. Repair once used a probe cell as a buffer.
+    set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
 }
 
 proc set_parasitics_model {} {
@@ -101,4 +105,16 @@ proc set_parasitics_model {} {
 proc save_stage {name} {
     global build_dir
     write_db [file join $build_dir $name.odb]
+}
+
+# Worst setup slack at slow and hold slack at fast, by clock
+proc report_stage_slack {stage} {
+    foreach clock {cell_clk fec_clk pclk} {
+        foreach corner {slow fast} {
+            set side [expr {$corner eq "slow" ? "max" : "min"}]
+            set path [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1 -corner $corner -path_delay $side]
+            set slack [expr {[llength $path] ? [format %.3f [get_property [lindex $path 0] slack]] : "none"}]
+            puts "$stage: $clock $corner [expr {$side eq "max" ? "setup" : "hold"}] slack $slack"
+        }
+    }
 }

@@ -6,10 +6,17 @@
 # Targets are first estimates from the trunk length, about 2.6 ns to the
 # column gap at the slow corner, and are to be revised from the first tree.
 
-set skew_clock    cell_clk
-set skew_window   0.25
-set other_window  0.80
-set latency_limit 4.00
+set skew_clock      cell_clk
+set skew_window     0.25
+set other_window    0.80
+set latency_limit   4.00
+
+# Ordinary sinks of each region, reached through the trunk
+set ordinary_target 3.80
+
+# Delay cells are added ahead of a tap until its mean latency is this close
+# to its target
+set pad_tolerance   0.15
 
 # =============================================================================
 # Groups
@@ -17,7 +24,7 @@ set latency_limit 4.00
 
 set skew_groups {
     macro_clock {
-        target 2.40
+        target 3.80
         sinks {
             u_bank*.u_sram/clk0
             u_bank*.u_sram/clk1
@@ -31,7 +38,7 @@ set skew_groups {
                 port-1 pins need no hold buffers."
     }
     read_capture {
-        target 2.40
+        target 3.80
         sinks {
             u_bank*.cap_en_q*
             u_bank*.cap_data*
@@ -42,7 +49,7 @@ set skew_groups {
                 cycle."
     }
     loop {
-        target 2.40
+        target 3.80
         sinks {
             u_reader.loop_*
         }

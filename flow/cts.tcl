@@ -1,0 +1,340 @@
+# =============================================================================
+# cts.tcl
+# Clock trunk, scheduled taps, trees and repair
+# =============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] skew_schedule.tcl]
+
+read_stage 5_place
+read_constraints
+set_parasitics_model
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# =============================================================================
+# Sinks of cell_clk
+# =============================================================================
+
+set root_net [[$block findBTerm $skew_clock] getNet]
+set sinks [$root_net getITerms]
+if {[llength $sinks] < 1000} {
+    error "cts: $skew_clock drives [llength $sinks] pins directly, expected the whole domain"
+}
+
+# Group members by clock pin, from the schedule's patterns
+set group_of {}
+foreach group [dict keys $skew_groups] {
+    foreach pin [skew_group_sinks $group] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[$iterm getNet] ne $root_net} { error "cts: [get_full_name $pin] of $group is not on $skew_clock" }
+        dict set group_of $iterm $group
+    }
+}
+
+# Regions of the ordinary sinks, split at the macro array's halo
+set array_west  1e9
+set array_east -1e9
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set array_west [expr {min($array_west, [$box xMin] / double($dbu) - $macro_halo)}]
+    set array_east [expr {max($array_east, [$box xMax] / double($dbu) + $macro_halo)}]
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# Groups that span the whole array get a tap for each macro column, so that
+# no subtree reaches across both columns
+set column_groups {macro_clock read_capture}
+set gap_x [expr {($array_west + $array_east) / 2}]
+
+set members {}
+foreach iterm $sinks {
+    lassign [inst_centre [$iterm getInst]] x y
+    if {[dict exists $group_of $iterm]} {
+        set group [dict get $group_of $iterm]
+        if {$group in $column_groups} {
+            set group ${group}_[expr {$x < $gap_x ? "west" : "east"}]
+        }
+        dict lappend members $group $iterm
+        continue
+    }
+    if {$x < $array_west} {
+        dict lappend members west $iterm
+    } elseif {$x > $array_east} {
+        dict lappend members east $iterm
+    } else {
+        dict lappend members array $iterm
+    }
+}
+dict for {tap pins} $members { puts "cts: tap $tap has [llength $pins] sinks" }
+
+# =============================================================================
+# Trunk
+# =============================================================================
+
+# The trunk runs from the southwest pin north through the west region to the
+# write channel between rows 2 and 3, then east along that channel to the
+# column gap and on to the east region. Each region and each scheduled group
+# gets a tap at its junction.
+set trunk_master   sky130_fd_sc_hd__clkbuf_16
+set tap_master     sky130_fd_sc_hd__clkbuf_16
+set pad_master     sky130_fd_sc_hd__clkbuf_4
+# A clkbuf_16 stage costs about 0.35 ns at the slow corner even lightly
+# loaded, so repeaters stand 1,000 um apart rather than the 500 to 700 um
+# first planned
+set trunk_step     1000.0
+
+set west_region_x  [expr {([[$block getCoreArea] xMin] / double($dbu) + $array_west) / 2}]
+set east_region_x  [expr {($array_east + [[$block getCoreArea] xMax] / double($dbu)) / 2}]
+
+# Write channel: the gap between the second and third macro rows
+set macro_rows {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend macro_rows [expr {[[$inst getBBox] yMin] / double($dbu)}]
+    set macro_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+}
+set macro_rows [lsort -real -unique $macro_rows]
+set channel_y [expr {([lindex $macro_rows 1] + $macro_height + [lindex $macro_rows 2]) / 2}]
+
+set port_box [lindex [[lindex [[$block findBTerm $skew_clock] getBPins] 0] getBoxes] 0]
+set port_x   [expr {[$port_box xMax] / double($dbu)}]
+set port_y   [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+
+set junctions [list \
+    west  [list [list $west_region_x $port_y] [list $west_region_x $channel_y]] \
+    array [list [list $gap_x $channel_y]] \
+    east  [list [list $east_region_x $channel_y]]]
+
+set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc place_at {inst x y} {
+    set xdbu [expr {int(round($x * $::dbu / $::site_width)) * $::site_width}]
+    set ydbu [expr {int(round($y * $::dbu / $::row_height)) * $::row_height}]
+    $inst setLocation $xdbu $ydbu
+    $inst setPlacementStatus PLACED
+}
+
+proc add_buffer {name master x y input} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    place_at $inst $x $y
+    set output [odb::dbNet_create $::block ${name}_out]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    return $output
+}
+
+# The first repeater sits at the pin, the others every trunk_step along the
+# whole path. A junction adds no repeater: its taps load the trunk net that
+# passes it.
+set trunk_net [add_buffer clk_trunk_pin $trunk_master $port_x $port_y $root_net]
+set last [list $port_x $port_y]
+set travelled 0.0
+set index 0
+set junction_net {}
+set junction_at {}
+foreach {name points} $junctions {
+    foreach point $points {
+        lassign $last x0 y0
+        lassign $point x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set next [expr {($index + 1) * $trunk_step}]
+        while {$next < $travelled + $length} {
+            set fraction [expr {($next - $travelled) / $length}]
+            set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+            set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+            set trunk_net [add_buffer clk_trunk_$index $trunk_master $x $y $trunk_net]
+            incr index
+            set next [expr {($index + 1) * $trunk_step}]
+        }
+        set travelled [expr {$travelled + $length}]
+        set last $point
+    }
+    dict set junction_net $name $trunk_net
+    dict set junction_at $name $last
+}
+puts "cts: trunk of $index repeaters"
+
+# Taps: the regions at their junctions, the groups in the write channel at
+# the column gap or at the centre of their macro column. Every array tap
+# loads the trunk net that runs along the channel.
+set macro_width [expr {($array_east - $array_west - $column_gap - 2 * $macro_halo) / 2}]
+set column_x [dict create \
+    west [expr {$array_west + $macro_halo + $macro_width / 2}] \
+    east [expr {$array_east - $macro_halo - $macro_width / 2}]]
+set tap_nets {}
+dict for {tap pins} $members {
+    set junction [expr {[dict exists $junction_net $tap] ? $tap : "array"}]
+    lassign [dict get $junction_at $junction] x y
+    if {[regexp {^(.+)_(west|east)$} $tap -> group column] && $group in $column_groups} {
+        set x [dict get $column_x $column]
+    }
+    set net [add_buffer clk_tap_$tap $tap_master $x $y [dict get $junction_net $junction]]
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    dict set tap_nets $tap $net
+}
+
+# =============================================================================
+# Trees below the taps
+# =============================================================================
+
+# A gated branch gets a tree only when it is listed. The tree builder cannot
+# find nets with escaped brackets in their names, so these are renamed.
+set tree_nets [lmap net [dict values $tap_nets] {$net getName}]
+set gate_index 0
+foreach inst [$block getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    $gated rename clk_gated_$gate_index
+    lappend tree_nets clk_gated_$gate_index
+    incr gate_index
+}
+foreach clock {fec_clk pclk} { lappend tree_nets [[[$block findBTerm $clock] getNet] getName] }
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+clock_tree_synthesis \
+    -clk_nets $tree_nets \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -sink_clustering_enable \
+    -sink_clustering_size 30 \
+    -sink_clustering_max_diameter 100 \
+    -apply_ndr none \
+    -distance_between_buffers 400 \
+    -dont_use_dummy_load
+repair_clock_nets
+
+# Each macro clock pin gets a buffer of its own beside the macro, so that its
+# edge is as sharp as a register's
+set macro_index 0
+foreach pin [get_pins -quiet u_bank*.u_sram/clk*] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found px py
+    set box [[$iterm getInst] getBBox]
+    set offset [expr {round(($macro_halo + 4.0) * $dbu)}]
+    set distances [list [expr {$px - [$box xMin]}] [expr {[$box xMax] - $px}] [expr {$py - [$box yMin]}] [expr {[$box yMax] - $py}]]
+    set side [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+    switch $side {
+        0 { set px [expr {[$box xMin] - $offset}] }
+        1 { set px [expr {[$box xMax] + $offset}] }
+        2 { set py [expr {[$box yMin] - $offset}] }
+        3 { set py [expr {[$box yMax] + $offset}] }
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [list $pin] \
+        -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
+        -buffer_name clk_macro_$macro_index -net_name clk_macro_${macro_index}_out
+    incr macro_index
+}
+
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# =============================================================================
+# Schedule padding
+# =============================================================================
+
+# Post-tree constraints: port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc [file join $project_root constraints func.sdc]
+estimate_parasitics -placement
+
+proc tap_pins {tap} {
+    if {![dict exists $::tap_pin_cache $tap]} {
+        set pins [lmap iterm [dict get $::members $tap] {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+        dict set ::tap_pin_cache $tap $pins
+    }
+    dict get $::tap_pin_cache $tap
+}
+set tap_pin_cache {}
+
+# Arrivals are read only after a timing update, or the timer crashes
+proc tap_latency {tap} {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    set count 0
+    set worst 0.0
+    foreach pin [tap_pins $tap] {
+        set arrival [get_property $pin arrival_max_rise]
+        set sum [expr {$sum + $arrival}]
+        set worst [expr {max($worst, $arrival)}]
+        incr count
+    }
+    list [expr {$sum / $count}] $worst
+}
+
+proc tap_target {tap} {
+    regexp {^(.+)_(west|east)$} $tap -> tap
+    if {[dict exists $::skew_groups $tap]} { return [skew_group_target $tap] }
+    return $::ordinary_target
+}
+
+# Each early tap gets delay cells ahead of it until its mean is within a
+# quarter of a pad's delay of its target; the trunk cannot make a tap earlier.
+set pads 0
+dict for {tap net} $tap_nets {
+    set tap_inst [$block findInst clk_tap_$tap]
+    lassign [dict get $junction_at [expr {[dict exists $junction_net $tap] ? $tap : "array"}]] x y
+    set target [tap_target $tap]
+    for {set round 0} {$round < 12} {incr round} {
+        lassign [tap_latency $tap] mean worst
+        if {$mean >= $target - $pad_tolerance} break
+        insert_buffer -buffer_cell $pad_master -load_pins [list [get_pins clk_tap_$tap/A]] \
+            -location [list $x [expr {$y + 5.44 * ($round + 1)}]] \
+            -buffer_name clk_pad_${tap}_$round -net_name clk_pad_${tap}_${round}_out
+        incr pads
+        estimate_parasitics -placement
+    }
+    lassign [tap_latency $tap] mean worst
+    puts [format "cts: tap %-12s target %.3f mean %.3f latest %.3f" $tap $target $mean $worst]
+}
+puts "cts: $pads schedule pads"
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# =============================================================================
+# Repair after the tree
+# =============================================================================
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+estimate_parasitics -placement
+dict for {tap net} $tap_nets {
+    lassign [tap_latency $tap] mean worst
+    puts [format "cts: tap %-12s mean %.3f latest %.3f" $tap $mean $worst]
+}
+report_stage_slack cts
+report_tns
+report_wns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+save_stage 6_cts
