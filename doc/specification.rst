@@ -438,11 +438,19 @@ level, so it takes the whole limit.
 ===============================
 
 cell_clk enters at the southwest corner. A trunk runs north through the west
-region to mid-height, where the west region's taps leave it, then east along
-the write channel between rows 2 and 3 to the column gap, where it splits for
-the array and goes on to the east region. The longest clock path is then
-about 3.4 mm, against about 4.8 mm for a trunk from the array's centre. At the
-slow corner that is about 2.6 ns, within the 4.0 ns insertion limit.
+region to the write channel between rows 2 and 3, where the west region's tap
+leaves it, then east along that channel past the column gap to the east
+region. The longest clock path is then about 3.5 mm, against about 4.8 mm for
+a trunk from the array's centre. A repeater stands at the pin and then every
+1,000 um, because a clkbuf_16 stage costs about 0.35 ns at the slow corner
+even with a light load. The trunk reaches the write channel in about 1.9 ns.
+
+Each region (west, array, east) and each scheduled group has a tap buffer on
+the trunk, and the tree builder builds the subtree below each tap. The macro
+clock and read-capture groups, which span the whole array, have a tap for
+each macro column, and each macro clock pin has a buffer of its own beside
+the macro. A tap that arrives earlier than its target gets delay buffers
+ahead of it. No tap can be made earlier than its subtree allows.
 
 The skew schedule is the file that the clock-tree stage reads
 (flow/skew_schedule.tcl). It gives one target latency at the slow corner for
@@ -466,6 +474,26 @@ within 0.25 ns of the target. Every other cell_clk register lies within
                       and stall flops                              helps only the paths into and out of it
    ================== ============================================ =====================================
 
+The targets are late arrivals at the slow corner with the 5% derate. They
+were set from the first built tree, since no placed path gained from an
+offset.
+
+.. table:: Schedule targets
+
+   ================== ========= ==============================================
+   group              target    basis
+   ================== ========= ==============================================
+   macro clock pins   4.25 ns   natural latency of the per-column taps
+   read capture       4.00 ns   level with the ordinary sinks, 0.25 ns before
+                                the macro, inside the half cycle's slack
+   loop               4.25 ns   level with the macro clock pins
+   other sinks        4.00 ns   the west, array and east taps
+   ================== ========= ==============================================
+
+The latest sinks lie above the 4.0 ns insertion limit, so the targets and the
+limit cannot all be met by this tree. The measured figures are in the README
+and in signoff/pending.
+
 Hold buffers that the schedule causes count against the budget of 8% of
 standard-cell area.
 
@@ -484,3 +512,20 @@ ROWS is set from the first synthesis to come nearest 38,000 cells, within 64
 to 128, and no higher than the largest row count at which one convolutional
 pipe at M = 1 fits its bank (section 2.3). The settings tried and their cell
 counts are recorded in runs/.
+
+The RTL is frozen at commit 1355234, with ROWS = 123. The outline below is
+the one that 46% utilization gives on that netlist, and the floorplan keeps
+it from then on. A later RTL change needs a reason from a report, a review or
+a failing test.
+
+.. table:: Frozen outline
+
+   ============================== ======================
+   figure                         value
+   ============================== ======================
+   synthesized cells              37,223
+   synthesized standard-cell area 367,457 um\ :sup:`2`
+   core, width x height           2,938.02 x 1,958.4 um
+   die, width x height            2,960.1 x 1,980.16 um
+   utilization at the floorplan   45.95%
+   ============================== ======================

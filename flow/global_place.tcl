@@ -24,11 +24,13 @@ if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -l
 # conb_1 beside some cells breaks npc.2 in the GDS
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Wirelength-driven here, to keep CI within its time. Timing-driven
-# placement would run repair_design on the unbuffered netlist, which took
-# over half an hour on a 16,000-cell stand-in; the place stage does it on a
-# buffered netlist instead.
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# Not timing-driven, to keep CI within its time: that would run
+# repair_design on the unbuffered netlist, which took over half an hour on a
+# 16,000-cell stand-in, and the place stage does it on a buffered netlist.
+# Routability-driven, because the row tables and the schedule at the first
+# density target of 0.60 overflowed global routing in the west region,
+# whose average density is only a third.
+global_placement -density $place_density -routability_driven -pad_left 1 -pad_right 1
 
 # =============================================================================
 # Supply and macro checks

@@ -14,12 +14,12 @@ set_parasitics_model
 # Layer capacity
 # =============================================================================
 
-# met1 carries the cell pins and rails, and met2 the SRAM pin escapes, so
-# both keep more room for access than the stock 0.2 allows.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.10
+# The stock 0.2 on the lower layers; with 0.45 and 0.35 on met1 and met2
+# the first routing overflowed about half as much again
+set_global_routing_layer_adjustment met1 0.20
+set_global_routing_layer_adjustment met2 0.20
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.05
 
 # =============================================================================
 # Routing
@@ -27,28 +27,14 @@ set_global_routing_layer_adjustment met4 0.10
 
 set congestion [file join $build_dir 7_congestion.rpt]
 pin_access
-global_route -congestion_report_file $congestion -congestion_iterations 100 -allow_congestion -verbose
+global_route -congestion_report_file $congestion -congestion_iterations 30 -allow_congestion -verbose
 
 estimate_parasitics -global_routing
 report_stage_slack routed
 
-# =============================================================================
-# Repair on routed parasitics
-# =============================================================================
-
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-global_route -start_incremental
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+# Repair on routed parasitics is left to the ECO stage. After repair here,
+# the incremental reroute of the congested channels ran for over 25 minutes
+# without an end.
 
 # =============================================================================
 # Antennas

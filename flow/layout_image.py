@@ -14,11 +14,12 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 
-# Fill and cell interiors hide the routing at this scale
+# Routing metal above the rails: met2 to met5 drawing (GDS 69 to 72,
+# datatype 20).
+# Cell interiors, wells and fill would hide the wiring at this scale.
+shown = {(69, 20), (70, 20), (71, 20), (72, 20)}
 for layer in view.each_layer():
-    name = layer.source_name or layer.name or ""
-    if any(word in name for word in ("fill", "FILL", "nwell", "diff", "tap", "poly", "li1", "licon", "mcon", "areaid")):
-        layer.visible = False
+    layer.visible = (layer.source_layer, layer.source_datatype) in shown
 
 view.zoom_fit()
 view.save_image(out, 1500, 1000)

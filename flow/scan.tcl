@@ -97,8 +97,10 @@ foreach clock {cell_clk fec_clk pclk} {
 # Order by location
 # =============================================================================
 
-# Initial placement only: enough to order the chains, not a real placement
-global_placement -skip_nesterov_place -density $place_density
+# A full wirelength-driven placement, so that chains are stitched by where
+# the flops will lie. Ordered by the initial placement only, the chains took
+# a quarter of the placed wirelength and global routing overflowed.
+global_placement -density $place_density
 
 proc centre {inst} {
     set box [$inst getBBox]

@@ -47,7 +47,7 @@ set tree_fanout        16
 set tree_buffer        sky130_fd_sc_hd__buf_8
 
 # Placement
-set place_density      0.60
+set place_density      0.45
 set max_fanout         24
 set setup_margin       0.05
 set hold_margin        0.05

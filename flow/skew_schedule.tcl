@@ -3,8 +3,10 @@
 # Clock latency targets for the cell_clk tree
 # =============================================================================
 
-# Targets are first estimates from the trunk length, about 2.6 ns to the
-# column gap at the slow corner, and are to be revised from the first tree.
+# Targets are late arrivals at the slow corner with the 5% derate, set from
+# the first built tree: about 1.9 ns of trunk to the write channel and 2.0
+# to 2.4 ns below each tap. A tap that arrives early is padded up to its
+# target; none can be made earlier.
 
 set skew_clock      cell_clk
 set skew_window     0.25
@@ -12,7 +14,7 @@ set other_window    0.80
 set latency_limit   4.00
 
 # Ordinary sinks of each region, reached through the trunk
-set ordinary_target 3.80
+set ordinary_target 4.00
 
 # Delay cells are added ahead of a tap until its mean latency is this close
 # to its target
@@ -24,7 +26,7 @@ set pad_tolerance   0.15
 
 set skew_groups {
     macro_clock {
-        target 3.80
+        target 4.25
         sinks {
             u_bank*.u_sram/clk0
             u_bank*.u_sram/clk1
@@ -35,28 +37,30 @@ set skew_groups {
             u_bank*.rd_addr_q*
         }
         reason "The port registers ride the macro's own tap, so the port-0 and
-                port-1 pins need no hold buffers."
+                port-1 pins need no hold buffers. Each macro column has its
+                own tap, whose subtree makes the group 0.25 ns later than the
+                ordinary sinks; the write paths into it gain that much."
     }
     read_capture {
-        target 3.80
+        target 4.00
         sinks {
             u_bank*.cap_en_q*
             u_bank*.cap_data*
         }
         reason "Read data leaves after the falling edge, so the capture must not
-                be earlier than the macro by more than the half cycle's slack.
-                Level with the macro, the capture-to-mux path keeps its full
-                cycle."
+                be earlier than the macro by more than the half cycle's slack,
+                2.3 ns at placement. It stands 0.25 ns before the macro, level
+                with the ordinary sinks, so the capture-to-mux path keeps its
+                full cycle."
     }
     loop {
-        target 3.80
+        target 4.25
         sinks {
             u_reader.loop_*
         }
         reason "The arbitration loop closes on itself, so skew within it buys
-                nothing. Its flops sit in the column gap beside the read address
-                registers and share their target, so the grant-to-address path
-                is not skewed either."
+                nothing. It shares the macro's target, so the grant-to-address
+                path into the read address registers is not skewed either."
     }
 }
 

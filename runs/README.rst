@@ -9,8 +9,11 @@ Implementation runs
 
 Each run that decided something is listed below, with its record where it
 has one. Slack is in ns at the slow corner (setup) and the fast corner
-(hold), from OpenROAD's placement estimate. A dash marks a figure that the
-stage does not give.
+(hold), from OpenROAD's placement estimate, or its global-routing estimate
+at that stage. A dash marks a figure that the stage does not give or that
+was not read. Area marked * is cells and macros together. "work tree" runs
+were made from uncommitted scripts that a later commit replaced; their
+records say what differed.
 
 .. table:: Runs
 
@@ -22,4 +25,14 @@ stage does not give.
    3    fcd0707    repair       -9.26            -2,609       -           -         -     -             synthesis_adders.rst
    4    5e271d5    synthesis    +1.42 (ideal)    -            -           -         -     366,619       synthesis_adders.rst
    5    5e271d5    global place -37.15           -53,477      +0.072      -         -     -             CI run, make test
+   6    57068f7    place        +0.056           0            +0.123      -         -     2,861,032*    place_repair.rst
+   7    57068f7    clock tree   -0.182           -            +0.037      -         -     -             clock_tree_first.rst
+   8    work tree  clock tree   -0.045           -            +0.051      -         -     -             clock_tree_first.rst
+   9    work tree  clock tree   -1.073           -            +0.051      -         -     -             clock_tree_first.rst
+   10   work tree  global route -                -            -           205,553   -     -             global_route_first.rst
+   11   work tree  global route -32.49           -            -4.085      135,725   -     -             global_route_first.rst
+   12   work tree  global route -                -            -           4,238     -     -             global_route_first.rst
+   13   RUN13      place        +0.036           0            +0.122      -         -     -             global_route_first.rst
+   13   RUN13      clock tree   +0.046           -            +0.054      -         -     -             clock_tree_first.rst
+   13   RUN13      global route -3.262           -            -0.848      6,516     -     -             global_route_first.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================

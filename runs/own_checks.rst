@@ -26,7 +26,9 @@ allow:
 
    scan_shift: FAIL netlist: 1176 names are both a net and an instance, e.g. _00498__tree0_0
 
-The bad inputs were made from a copy of that netlist with ``_cell`` added to
+The scan and clock-tree stages now name each buffer's output net with an
+``_out`` suffix, so the flow's own netlists pass this step. The bad inputs
+were made from a copy of that netlist with ``_cell`` added to
 the 1,176 clashing instance names, which passes (56 s):
 
 .. code-block:: none
@@ -224,3 +226,18 @@ failed with status 1:
 
 With 3,600 such cells the share was 7.57% and the check passed. An unset
 ``CHECK_ODB`` and a missing file also failed.
+
+5. Floorplan and scan check
+===========================
+
+``scripts/check_floorplan.tcl`` holds the placed database and the flow's
+settings to the floorplan and scan targets (``make check``, in CI). Its new
+item ``outline/frozen`` compares the die and core with the outline fixed at
+RTL freeze. Run first with the core width typed as 2,938.0 um against the
+database's 2,938.02 um, it failed, and it passed once the value was
+corrected:
+
+.. code-block:: none
+
+   FAIL outline/frozen               die 2960.10 x 1980.16 um, core 2938.02 x 1958.40 um
+   22 passed, 1 failed

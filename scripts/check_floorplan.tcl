@@ -74,6 +74,12 @@ proc check_outline {} {
     set ratio [expr {$width / $height}]
     result outline/aspect_ratio [expr {abs($ratio - 1.5) <= 0.01}] [format "core %.2f x %.2f um, ratio %.4f" $width $height $ratio]
 
+    # Outline fixed at RTL freeze
+    set die [$block getDieArea]
+    set frozen [expr {abs($width - 2938.02) < 0.01 && abs($height - 1958.4) < 0.01 \
+        && abs([um [$die dx]] - 2960.1) < 0.01 && abs([um [$die dy]] - 1980.16) < 0.01}]
+    result outline/frozen $frozen [format "die %.2f x %.2f um, core %.2f x %.2f um" [um [$die dx]] [um [$die dy]] $width $height]
+
     set macros 0.0
     set cells 0.0
     foreach inst [$block getInsts] {

@@ -42,6 +42,70 @@ stage  = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; the RTL ties scan_out low"
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "registers are word aligned, so the byte-address bits are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["pprot"]
+reason = "every APB access is allowed whatever its protection type"
+
+[[allow]]
+what   = "unread_input"
+names  = ["pwdata[31]"]
+reason = "no register field occupies bit 31"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.wptr_gray", "u_fifo.rptr_gray", "u_fifo.wptr[5]", "u_fifo.rptr[5]", "u_fifo.w_req", "u_fifo.r_ack", "u_apb.req", "u_regs.ack", "u_regs.irq_level"]
+reason = "FIFO Gray pointers, the flush handshake, the APB request and acknowledge levels and the interrupt level, each through a synchronizer of its receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cell_rst_n"]
+to     = ["u_cell_reset_sync.stage", "u_apb.u_cell_reset_sync.stage"]
+modes  = ["func"]
+reason = "cell_rst_n is released through the cell_clk reset synchronizer, and its state reaches pclk through a synchronizer of its own"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fec_rst_n"]
+to     = ["u_fec_reset_sync.stage"]
+modes  = ["func"]
+reason = "fec_rst_n is released through the fec_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb.u_reset_sync.stage"]
+modes  = ["func"]
+reason = "presetn is released through the pclk reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.req_addr", "u_apb.req_write", "u_apb.req_wdata", "u_apb.req_strb"]
+reason = "the APB access is held while the request level is high, and cell_clk samples it after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_rdata", "u_regs.ack_slverr"]
+reason = "read data and error are held while the acknowledge level is high, and pclk samples them after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.storage"]
+reason = "FIFO words are read only below the synchronized write pointer"
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 
