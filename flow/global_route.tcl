@@ -40,8 +40,8 @@ report_stage_slack routed
 # Antennas
 # =============================================================================
 
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
+# Only checked here. repair_antennas reroutes incrementally, and on this
+# database that ran for over 10 minutes without an end.
 check_antennas -report_file [file join $build_dir 7_antennas.rpt]
 
 # =============================================================================

@@ -32,7 +32,7 @@ records say what differed.
    10   work tree  global route -                -            -           205,553   -     -             global_route_first.rst
    11   work tree  global route -32.49           -            -4.085      135,725   -     -             global_route_first.rst
    12   work tree  global route -                -            -           4,238     -     -             global_route_first.rst
-   13   RUN13      place        +0.036           0            +0.122      -         -     -             global_route_first.rst
-   13   RUN13      clock tree   +0.046           -            +0.054      -         -     -             clock_tree_first.rst
-   13   RUN13      global route -3.262           -            -0.848      6,516     -     -             global_route_first.rst
+   13   387fc2b    place        +0.036           0            +0.122      -         -     -             global_route_first.rst
+   13   387fc2b    clock tree   +0.046           -            +0.054      -         -     -             clock_tree_first.rst
+   13   387fc2b    global route -3.262           -            -0.848      6,516     -     -             global_route_first.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================
