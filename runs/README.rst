@@ -35,4 +35,6 @@ records say what differed.
    13   387fc2b    place        +0.036           0            +0.122      -         -     -             global_route_first.rst
    13   387fc2b    clock tree   +0.046           -            +0.054      -         -     -             clock_tree_first.rst
    13   387fc2b    global route -3.262           -            -0.848      6,516     -     -             global_route_first.rst
+   14   7a2b8fc    detail route -                -            -           -         6,689 -             route_first.rst
+   14   7a2b8fc    sign-off     -3.705           -2,807       -0.759      -         3,662 2,885,994*    route_first.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================

@@ -3,9 +3,9 @@
 .. Global routing overflow and the scan chain order
 .. ===========================================================================
 
-================================================
+=================================================
 Global routing: overflow and the scan chain order
-================================================
+=================================================
 
 Runs 10 to 12 of the run table, all on met1 to met4.
 
