@@ -55,13 +55,13 @@ $(STAMPS)/pdn.sum: $(STAMPS)/floorplan.sum FORCE
 	$(call stamp,pdn,flow/pdn.tcl $(STAMPS)/floorplan.sum)
 
 $(STAMPS)/scan.sum: $(STAMPS)/pdn.sum FORCE
-	$(call stamp,scan,flow/scan.tcl constraints/func.sdc $(STAMPS)/pdn.sum)
+	$(call stamp,scan,flow/scan.tcl flow/port_registers.tcl flow/regions.tcl constraints/func.sdc $(STAMPS)/pdn.sum)
 
 $(STAMPS)/gpl.sum: $(STAMPS)/scan.sum FORCE
-	$(call stamp,gpl,flow/global_place.tcl constraints/func.sdc $(STAMPS)/scan.sum)
+	$(call stamp,gpl,flow/global_place.tcl flow/regions.tcl constraints/func.sdc $(STAMPS)/scan.sum)
 
 $(STAMPS)/place.sum: $(STAMPS)/gpl.sum FORCE
-	$(call stamp,place,flow/place.tcl constraints/func.sdc $(STAMPS)/gpl.sum)
+	$(call stamp,place,flow/place.tcl flow/channel_buffers.tcl constraints/func.sdc $(STAMPS)/gpl.sum)
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
 	$(call stamp,cts,flow/cts.tcl flow/skew_schedule.tcl constraints/func.sdc $(STAMPS)/place.sum)

@@ -49,10 +49,33 @@ proc inst_centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
-# Groups that span the whole array get a tap for each macro column, so that
-# no subtree reaches across both columns
+# The groups that span the array get a tap for each channel or margin that
+# their sinks face and each side of the column gap, so that no subtree
+# climbs past a macro row or crosses the gap
 set column_groups {macro_clock read_capture}
 set gap_x [expr {($array_west + $array_east) / 2}]
+
+set macro_rows {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend macro_rows [list [expr {[[$inst getBBox] yMin] / double($dbu)}] [expr {[[$inst getBBox] yMax] / double($dbu)}]]
+}
+set macro_rows [lsort -unique -real -index 0 $macro_rows]
+set passage_y {}
+set below [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+foreach row $macro_rows {
+    lappend passage_y [expr {($below + [lindex $row 0]) / 2}]
+    set below [lindex $row 1]
+}
+lappend passage_y [expr {($below + [[$block getCoreArea] yMax] / double($dbu)) / 2}]
+
+proc nearest_passage {y} {
+    set best 0
+    for {set index 1} {$index < [llength $::passage_y]} {incr index} {
+        if {abs($y - [lindex $::passage_y $index]) < abs($y - [lindex $::passage_y $best])} { set best $index }
+    }
+    return $best
+}
 
 set members {}
 foreach iterm $sinks {
@@ -60,7 +83,7 @@ foreach iterm $sinks {
     if {[dict exists $group_of $iterm]} {
         set group [dict get $group_of $iterm]
         if {$group in $column_groups} {
-            set group ${group}_[expr {$x < $gap_x ? "west" : "east"}]
+            set group ${group}_p[nearest_passage $y][expr {$x < $gap_x ? "w" : "e"}]
         }
         dict lappend members $group $iterm
         continue
@@ -71,6 +94,24 @@ foreach iterm $sinks {
         dict lappend members east $iterm
     } else {
         dict lappend members array $iterm
+    }
+}
+# The ordinary sinks of the west and east regions are cut into bands,
+# stacked along the region's trunk, so that no subtree has to span the
+# region's full height. The east region's bands are smaller, since its
+# taps stand at the far end of the trunk.
+set tap_sinks [dict create west 700 east 350]
+foreach region {west east} {
+    if {![dict exists $members $region]} continue
+    set pins [lsort -real -index 1 [lmap iterm [dict get $members $region] {
+        list $iterm [lindex [inst_centre [$iterm getInst]] 1]
+    }]]
+    set bands [expr {max(1, round([llength $pins] / double([dict get $tap_sinks $region])))}]
+    set size [expr {int(ceil([llength $pins] / double($bands)))}]
+    dict unset members $region
+    for {set band 0} {$band < $bands} {incr band} {
+        set slice [lrange $pins [expr {$band * $size}] [expr {($band + 1) * $size - 1}]]
+        dict set members ${region}_[expr {$band + 1}] [lmap entry $slice {lindex $entry 0}]
     }
 }
 dict for {tap pins} $members { puts "cts: tap $tap has [llength $pins] sinks" }
@@ -87,22 +128,16 @@ set trunk_master   sky130_fd_sc_hd__clkbuf_16
 set tap_master     sky130_fd_sc_hd__clkbuf_16
 set pad_master     sky130_fd_sc_hd__clkbuf_4
 # A clkbuf_16 stage costs about 0.35 ns at the slow corner even lightly
-# loaded, so repeaters stand 1,000 um apart rather than the 500 to 700 um
-# first planned
+# loaded, and the wire between repeaters adds little, so repeaters stand
+# 1,000 um apart. With the taps strung on the trunk a stage took 0.8 ns, so
+# the taps hang from branch buffers instead.
 set trunk_step     1000.0
 
 set west_region_x  [expr {([[$block getCoreArea] xMin] / double($dbu) + $array_west) / 2}]
 set east_region_x  [expr {($array_east + [[$block getCoreArea] xMax] / double($dbu)) / 2}]
 
 # Write channel: the gap between the second and third macro rows
-set macro_rows {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    lappend macro_rows [expr {[[$inst getBBox] yMin] / double($dbu)}]
-    set macro_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-}
-set macro_rows [lsort -real -unique $macro_rows]
-set channel_y [expr {([lindex $macro_rows 1] + $macro_height + [lindex $macro_rows 2]) / 2}]
+set channel_y [lindex $passage_y 2]
 
 set port_box [lindex [[lindex [[$block findBTerm $skew_clock] getBPins] 0] getBoxes] 0]
 set port_x   [expr {[$port_box xMax] / double($dbu)}]
@@ -137,6 +172,7 @@ proc add_buffer {name master x y input} {
 # whole path. A junction adds no repeater: its taps load the trunk net that
 # passes it.
 set trunk_net [add_buffer clk_trunk_pin $trunk_master $port_x $port_y $root_net]
+set first_trunk_net $trunk_net
 set last [list $port_x $port_y]
 set travelled 0.0
 set index 0
@@ -164,21 +200,84 @@ foreach {name points} $junctions {
 }
 puts "cts: trunk of $index repeaters"
 
-# Taps: the regions at their junctions, the groups in the write channel at
-# the column gap or at the centre of their macro column. Every array tap
-# loads the trunk net that runs along the channel.
-set macro_width [expr {($array_east - $array_west - $column_gap - 2 * $macro_halo) / 2}]
-set column_x [dict create \
-    west [expr {$array_west + $macro_halo + $macro_width / 2}] \
-    east [expr {$array_east - $macro_halo - $macro_width / 2}]]
-set tap_nets {}
-dict for {tap pins} $members {
-    set junction [expr {[dict exists $junction_net $tap] ? $tap : "array"}]
-    lassign [dict get $junction_at $junction] x y
-    if {[regexp {^(.+)_(west|east)$} $tap -> group column] && $group in $column_groups} {
-        set x [dict get $column_x $column]
+# Taps hang from branch buffers at the junctions, so that the trunk drives
+# only its next repeater and a few short stubs. A region band's tap stands
+# at the band's mean height on the region's branch, the loop's at the middle
+# of its flops, and each array group's at the column gap on the channel
+# that its sinks face, on a branch up or down the gap. The north margin has
+# a branch of its own, since it is the farthest from the junction. Taps at
+# the middle of each macro column came out 0.1 ns later (run 16).
+proc tap_branch {tap} {
+    if {[regexp {_p([0-9])[we]$} $tap -> passage]} {
+        if {$passage == 0} { return margin_south }
+        if {$passage == 1} { return gap_south }
+        if {$passage == 3} { return gap_north }
+        if {$passage == 4} { return gap_north_margin }
+        return array
     }
-    set net [add_buffer clk_tap_$tap $tap_master $x $y [dict get $junction_net $junction]]
+    lassign [mean_centre [dict get $::members $tap]] mean_x mean_y
+    if {$mean_x < $::array_west} {
+        set region west
+    } elseif {$mean_x > $::array_east} {
+        set region east
+    } else {
+        return array
+    }
+    set junction_y [lindex [dict get $::junction_at $region] 1]
+    return ${region}_[expr {$mean_y < $junction_y ? "south" : "north"}]
+}
+proc branch_junction {branch} {
+    if {$branch eq "margin_south"} { return pin }
+    if {$branch in {gap_south gap_north gap_north_margin}} { return array }
+    regsub {_(south|north)$} $branch "" branch
+    return $branch
+}
+proc mean_centre {pins} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $pins {
+        lassign [inst_centre [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+}
+
+# The trunk ends in the east region, so its taps need no branch. The south
+# margin lies beside the clock pin, so its taps take a branch from the
+# pin's repeater along the margin rather than one down the column gap.
+dict set junction_net pin $first_trunk_net
+dict set junction_at pin [list [expr {$port_x + 20.0}] [lindex $passage_y 0]]
+set branch_nets {}
+foreach tap [dict keys $members] {
+    set branch [tap_branch $tap]
+    if {[dict exists $branch_nets $branch]} continue
+    set junction [branch_junction $branch]
+    if {$junction eq "east"} {
+        dict set branch_nets $branch [dict get $junction_net $junction]
+        continue
+    }
+    lassign [dict get $junction_at $junction] x y
+    dict set branch_nets $branch [add_buffer clk_branch_$branch $trunk_master $x $y [dict get $junction_net $junction]]
+}
+
+set tap_nets {}
+set tap_at {}
+dict for {tap pins} $members {
+    set branch [tap_branch $tap]
+    lassign [dict get $junction_at [branch_junction $branch]] x y
+    lassign [mean_centre $pins] mean_x mean_y
+    if {[regexp {_p([0-9])([we])$} $tap -> passage side]} {
+        set x [expr {$gap_x + ($side eq "w" ? -20 : 20)}]
+        set y [lindex $passage_y $passage]
+    } elseif {[regexp {^(west|east)_[0-9]+$} $tap]} {
+        set y $mean_y
+    } else {
+        set x $mean_x
+        set y $mean_y
+    }
+    dict set tap_at $tap [list $x $y]
+    set net [add_buffer clk_tap_$tap $tap_master $x $y [dict get $branch_nets $branch]]
     foreach iterm $pins {
         $iterm disconnect
         $iterm connect $net
@@ -207,6 +306,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 
+# Once legal, the trunk, branches and taps stay where the plan puts them
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_(trunk|branch|tap)_} [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
 clock_tree_synthesis \
     -clk_nets $tree_nets \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
@@ -215,7 +319,7 @@ clock_tree_synthesis \
     -sink_clustering_size 30 \
     -sink_clustering_max_diameter 100 \
     -apply_ndr none \
-    -distance_between_buffers 400 \
+    -distance_between_buffers 800 \
     -dont_use_dummy_load
 repair_clock_nets
 
@@ -279,7 +383,7 @@ proc tap_latency {tap} {
 }
 
 proc tap_target {tap} {
-    regexp {^(.+)_(west|east)$} $tap -> tap
+    regexp {^(.+)_p[0-9][we]$} $tap -> tap
     if {[dict exists $::skew_groups $tap]} { return [skew_group_target $tap] }
     return $::ordinary_target
 }
@@ -288,8 +392,7 @@ proc tap_target {tap} {
 # quarter of a pad's delay of its target; the trunk cannot make a tap earlier.
 set pads 0
 dict for {tap net} $tap_nets {
-    set tap_inst [$block findInst clk_tap_$tap]
-    lassign [dict get $junction_at [expr {[dict exists $junction_net $tap] ? $tap : "array"}]] x y
+    lassign [dict get $tap_at $tap] x y
     set target [tap_target $tap]
     for {set round 0} {$round < 12} {incr round} {
         lassign [tap_latency $tap] mean worst

@@ -17,23 +17,32 @@ if {![grt::have_routes]} { error "detail_route: the database holds no global rou
 # =============================================================================
 
 set drc_report [file join $build_dir 8_route_drc.rpt]
-# The layers come from set_routing_layers, met1 to met4. The channels
-# between macro rows still overflow after global routing, and each pass of
-# the router there took 5 to 7 minutes with 32,000 violations left after the
-# second, so the passes are bounded to finish the run.
-set route_iterations 5
+# The layers come from set_routing_layers, met1 to met4. The passes are
+# bounded so that a run that does not converge still ends with a database
+# to read; with the channels clear, the router settles well within them.
 set route_arguments [list \
     -output_drc $drc_report \
     -or_seed 1 \
-    -droute_end_iter $route_iterations \
-    -drc_report_iter_step 5 \
+    -droute_end_iter 30 \
+    -drc_report_iter_step 10 \
     -verbose 1]
 
 detailed_route {*}$route_arguments
 
-# Antennas are checked, not repaired: repair_antennas reroutes
-# incrementally, which did not end on the global-route database
-check_antennas -report_file [file join $build_dir 8_antennas.rpt]
+# =============================================================================
+# Antennas
+# =============================================================================
+
+# Diodes for the nets that still break the ratio after routing, and the
+# router once more for them
+set antenna_report [file join $build_dir 8_antennas.rpt]
+for {set round 1} {$round <= 2} {incr round} {
+    if {[check_antennas -report_file $antenna_report] == 0} break
+    repair_antennas -iterations 5 -ratio_margin 30
+    check_placement -verbose
+    detailed_route {*}$route_arguments
+}
+check_antennas -report_file $antenna_report
 
 # =============================================================================
 # Reports

@@ -85,7 +85,23 @@ if {$spare_height < 2 * $min_outer_margin || $spare_width < 2 * $min_outer_margi
 
 set west_x  [snap [expr {$core_x0 + ($core_width - $array_width) / 2}] $site_width]
 set east_x  [snap_up [expr {$west_x + $macro_width + $column_gap}] $site_width]
-set south_y [expr {$core_y0 + [snap [expr {($core_height - $array_height) / 2}] $row_height]}]
+
+# The global router's tiles are 15 met2 pitches. A tile that holds a macro
+# edge and little channel has almost no capacity, yet must take the pins on
+# that edge. Each top edge is set just above a tile boundary, which puts the
+# bottom edge 1.7 um below one, and the channels are widened to suit.
+set tile [expr {15 * [[[ord::get_db_tech] findLayer met2] getPitch] / double($dbu)}]
+set top_offset 0.8
+set bottom_offset [expr {fmod($top_offset - $macro_height + 1000 * $tile, $tile)}]
+set channel [expr {$channel_width + fmod($bottom_offset - $top_offset - $channel_width + 1000 * $tile, $tile)}]
+set array_height [expr {4 * $macro_height + 3 * $channel}]
+set centred [expr {$core_y0 + ($core_height - $array_height) / 2}]
+set south_y [expr {round(($centred - $bottom_offset) / $tile) * $tile + $bottom_offset}]
+puts [format "floorplan: tiles %.2f um, channels %.2f um, margins %.2f and %.2f um" $tile $channel \
+    [expr {$south_y - $core_y0}] [expr {$core_y1 - $south_y - $array_height}]]
+if {$south_y - $core_y0 < $min_outer_margin || $core_y1 - $south_y - $array_height < $min_outer_margin} {
+    error "floorplan: an outer margin is under $min_outer_margin um"
+}
 
 set orientations {
     {R0 MX R0 MX}
@@ -97,11 +113,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set column [expr {$bank / 4}]
     set row    [expr {$bank % 4}]
     set x [expr {$column == 0 ? $west_x : $east_x}]
-    if {$row == 0} {
-        set y $south_y
-    } else {
-        set y [expr {$core_y0 + [snap_up [expr {$y + $macro_height + $channel_width - $core_y0}] $row_height]}]
-    }
+    set y [expr {round(($south_y + $row * ($macro_height + $channel)) * $dbu) / double($dbu)}]
     $inst setOrient [lindex $orientations $column $row]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM

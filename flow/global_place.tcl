@@ -21,6 +21,8 @@ if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -l
 # Placement
 # =============================================================================
 
+source [file join [file dirname [info script]] regions.tcl]
+
 # conb_1 beside some cells breaks npc.2 in the GDS
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 

@@ -32,16 +32,31 @@ global_route -congestion_report_file $congestion -congestion_iterations 30 -allo
 estimate_parasitics -global_routing
 report_stage_slack routed
 
-# Repair on routed parasitics is left to the ECO stage. After repair here,
-# the incremental reroute of the congested channels ran for over 25 minutes
-# without an end.
+# =============================================================================
+# Repair on routed parasitics
+# =============================================================================
+
+# Wires that detour round the macros are longer than the placement's
+# estimate, so slew and timing are repaired again on the routed parasitics.
+# Under incremental routing, repair_design made no progress in 10 minutes,
+# so the repaired netlist is legalized and routed again in full.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_connect
+global_route -congestion_report_file [file join $build_dir 7_congestion_repair.rpt] \
+    -congestion_iterations 30 -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_stage_slack rerouted
 
 # =============================================================================
 # Antennas
 # =============================================================================
 
-# Only checked here. repair_antennas reroutes incrementally, and on this
-# database that ran for over 10 minutes without an end.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
 check_antennas -report_file [file join $build_dir 7_antennas.rpt]
 
 # =============================================================================

@@ -9,6 +9,17 @@ read_stage 5_1_global_place
 read_constraints
 set_parasitics_model
 
+# The channel blockages and the region fences served the global placer
+# only, and the port registers are released so that repair can size them
+# and legalization keep them in place
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+}
+
 # Fanout is limited in the flow only, so that the high-fanout nets
 # (scan_en, resets) are split by clustering before slew repair
 set_max_fanout $max_fanout [current_design]
@@ -24,6 +35,8 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+source [file join [file dirname [info script]] channel_buffers.tcl]
+estimate_parasitics -placement
 repair_design
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -100,6 +100,9 @@ foreach clock {cell_clk fec_clk pclk} {
 # A full wirelength-driven placement, so that chains are stitched by where
 # the flops will lie. Ordered by the initial placement only, the chains took
 # a quarter of the placed wirelength and global routing overflowed.
+source [file join [file dirname [info script]] port_registers.tcl]
+global_placement -density $place_density
+source [file join [file dirname [info script]] regions.tcl]
 global_placement -density $place_density
 
 proc centre {inst} {

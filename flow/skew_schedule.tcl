@@ -4,9 +4,9 @@
 # =============================================================================
 
 # Targets are late arrivals at the slow corner with the 5% derate, set from
-# the first built tree: about 1.9 ns of trunk to the write channel and 2.0
-# to 2.4 ns below each tap. A tap that arrives early is padded up to its
-# target; none can be made earlier.
+# the tree of run 16: about 1.8 ns of trunk to the column gap, 1.2 ns to
+# the west junction, and 1.2 to 1.6 ns below each tap. A tap that arrives
+# early is padded up to its target; none can be made earlier.
 
 set skew_clock      cell_clk
 set skew_window     0.25
@@ -14,7 +14,7 @@ set other_window    0.80
 set latency_limit   4.00
 
 # Ordinary sinks of each region, reached through the trunk
-set ordinary_target 4.00
+set ordinary_target 3.60
 
 # Delay cells are added ahead of a tap until its mean latency is this close
 # to its target
@@ -26,7 +26,7 @@ set pad_tolerance   0.15
 
 set skew_groups {
     macro_clock {
-        target 4.25
+        target 3.85
         sinks {
             u_bank*.u_sram/clk0
             u_bank*.u_sram/clk1
@@ -36,31 +36,32 @@ set skew_groups {
             u_bank*.rd_en_q*
             u_bank*.rd_addr_q*
         }
-        reason "The port registers ride the macro's own tap, so the port-0 and
-                port-1 pins need no hold buffers. Each macro column has its
-                own tap, whose subtree makes the group 0.25 ns later than the
-                ordinary sinks; the write paths into it gain that much."
+        reason "The port registers share the macro's taps, so the port-0 and
+                port-1 pins need no hold buffers. The north margin's taps,
+                at the end of the longest branch, reach 4.06 to 4.19 ns and
+                set the group; the other channels' taps are padded up to it.
+                The write and read address paths into the group gain the
+                0.25 ns by which it follows the ordinary sinks."
     }
     read_capture {
-        target 4.00
+        target 3.65
         sinks {
             u_bank*.cap_en_q*
             u_bank*.cap_data*
         }
         reason "Read data leaves after the falling edge, so the capture must not
                 be earlier than the macro by more than the half cycle's slack,
-                2.3 ns at placement. It stands 0.25 ns before the macro, level
+                2.3 ns at placement. It stands 0.2 ns before the macro, level
                 with the ordinary sinks, so the capture-to-mux path keeps its
                 full cycle."
     }
     loop {
-        target 4.25
+        target 3.60
         sinks {
             u_reader.loop_*
         }
         reason "The arbitration loop closes on itself, so skew within it buys
-                nothing. It shares the macro's target, so the grant-to-address
-                path into the read address registers is not skewed either."
+                nothing, and it stays at the ordinary latency."
     }
 }
 

@@ -1,0 +1,111 @@
+# =============================================================================
+# regions.tcl
+# West and east fences for the global placer
+# =============================================================================
+
+# Sourced by the scan stage after a first placement, and again by the
+# global placement stage for the cells that scan added since. With the channels and
+# the gap blocked, the placer still put the writer's stage registers and
+# part of the reader east of the array, so their paths crossed it twice
+# (run 15). Each unit is fenced to the region that the floorplan gives it;
+# cells of no unit follow the cells that they connect to. The place stage
+# removes the fences, so that repair and the clock tree are not bound.
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+
+set unit_region {
+    u_writer       west
+    u_reader       west
+    u_row_table0   west
+    u_row_table1   west
+    u_schedule     west
+    u_demapper     west
+    u_compressor   west
+    u_regs         west
+    u_apb          west
+    u_fifo         east
+    u_read_mux     east
+    u_decompressor east
+}
+
+# =============================================================================
+# Region boxes
+# =============================================================================
+
+set west_edge [$core xMax]
+set east_edge [$core xMin]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
+    set east_edge [expr {max($east_edge, [[$inst getBBox] xMax])}]
+}
+set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+set region_box [dict create \
+    west [list [$core xMin] [$core yMin] [expr {$west_edge - $halo}] [$core yMax]] \
+    east [list [expr {$east_edge + $halo}] [$core yMin] [$core xMax] [$core yMax]]]
+
+# =============================================================================
+# Assignment
+# =============================================================================
+
+# Cells of a unit by name; every other movable cell by the regions of the
+# cells on its nets, three rounds, and by its place where none has one
+set side {}
+set open {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL"} continue
+    set unit [lindex [split [$inst getName] .] 0]
+    if {[dict exists $unit_region $unit]} {
+        dict set side $inst [dict get $unit_region $unit]
+    } else {
+        lappend open $inst
+    }
+}
+
+for {set round 0} {$round < 3} {incr round} {
+    foreach inst $open {
+        set votes [dict create west 0 east 0]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {[llength [$net getITerms]] > 64} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour ne $inst && [dict exists $side $neighbour]} {
+                    dict incr votes [dict get $side $neighbour]
+                }
+            }
+        }
+        if {[dict get $votes west] != [dict get $votes east]} {
+            dict set side $inst [expr {[dict get $votes west] > [dict get $votes east] ? "west" : "east"}]
+        }
+    }
+}
+
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+foreach inst $open {
+    if {[dict exists $side $inst]} continue
+    dict set side $inst [expr {[lindex [$inst getLocation] 0] < $middle ? "west" : "east"}]
+}
+
+# =============================================================================
+# Fences
+# =============================================================================
+
+foreach name {west east} {
+    set group [$block findGroup ${name}_region]
+    if {$group eq "NULL"} {
+        set region [odb::dbRegion_create $block ${name}_region]
+        $region setRegionType EXCLUSIVE
+        odb::dbBox_create $region {*}[dict get $region_box $name]
+        set group [odb::dbGroup_create $region ${name}_region]
+    }
+    set count 0
+    dict for {inst placed} $side {
+        if {$placed ne $name} continue
+        $group addInst $inst
+        incr count
+    }
+    puts "regions: $count cells fenced to the $name region"
+}
