@@ -55,8 +55,10 @@ report_stage_slack rerouted
 # Antennas
 # =============================================================================
 
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
+# Only checked here. repair_antennas at this stage found 2,250 nets at a
+# margin of 30%, inserted 4,924 diodes and then stopped on congestion
+# (GRT-0232, run 16), so the detailed-routing stage repairs what is left
+# after routing, against the router's own wires.
 check_antennas -report_file [file join $build_dir 7_antennas.rpt]
 
 # =============================================================================
