@@ -13,7 +13,9 @@ has one. Slack is in ns at the slow corner (setup) and the fast corner
 at that stage. A dash marks a figure that the stage does not give or that
 was not read. Area marked * is cells and macros together. "work tree" runs
 were made from uncommitted scripts that a later commit replaced; their
-records say what differed.
+records say what differed. Overflow marked ** was measured with the clock
+nets left out of global routing. TNS marked *** is all path groups
+together, the flow's scan_en and reset recovery paths included.
 
 .. table:: Runs
 
@@ -37,4 +39,9 @@ records say what differed.
    13   387fc2b    global route -3.262           -            -0.848      6,516     -     -             global_route_first.rst
    14   7a2b8fc    detail route -                -            -           -         6,689 -             route_first.rst
    14   7a2b8fc    sign-off     -3.705           -2,807       -0.759      -         3,662 2,885,994*    route_first.rst
+   15   work tree  global route +0.071 (place)   -            +0.134      136 **    -     -             channels.rst
+   16   work tree  clock tree   -0.401 to -0.646 -            +0.05       -         -     -             clock_tree_second.rst
+   17   6740891    place        +0.070           0            +0.134      -         -     2,851,518*    channels.rst
+   17   6740891    clock tree   -0.646           -216.46 ***  +0.051      -         -     2,889,779*    clock_tree_second.rst
+   17   5684c30    global route -2.380           -349.12 ***  -0.150      298       -     2,903,035*    route_second.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================
