@@ -50,9 +50,14 @@ the clock-tree database:
 Detailed routing
 ================
 
+The router's markers after each pass, from the first (bounded at 30 passes):
+
 .. code-block:: none
 
-   [INFO DRT-0199]   Number of violations = 77915.
-   [INFO DRT-0199]   Number of violations = 50937.
-   [INFO DRT-0199]   Number of violations = 48564.
-   [INFO DRT-0199]   Number of violations = 15571.
+   77915 50937 48564 23360 15571 11205 7864 7033 6142 5160 3175 2153
+
+The report written after the tenth pass holds 3,175 markers: 2,105 shorts
+and 1,064 spacing markers, 2,197 on met1, 884 on met2, 87 on met3 and 3 on
+met4. The later passes took 12 to 20 minutes each, so the stage had not
+ended when this record was written; its end, the antenna repair after it and
+the sign-off of run 17 are not in this record.
