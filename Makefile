@@ -16,7 +16,7 @@ ORFS_NET   = $(ORFS_WORK)/results/sky130hd/molfetta_tdi/base/1_2_yosys.v
 OPENROAD   = BUILD_DIR=$(abspath $(BUILD_DIR)) openroad -no_init -exit -threads $(THREADS)
 STAMPS     = $(BUILD_DIR)/stamps
 
-.PHONY: all views synth floorplan pdn scan gpl place cts global-route detail-route final gds check check-place image ci clean FORCE
+.PHONY: all views synth floorplan pdn scan gpl place cts global-route detail-route eco final gds check check-place image ci clean FORCE
 
 all: gds
 
@@ -72,8 +72,11 @@ $(STAMPS)/global_route.sum: $(STAMPS)/cts.sum FORCE
 $(STAMPS)/detail_route.sum: $(STAMPS)/global_route.sum FORCE
 	$(call stamp,detail_route,flow/detail_route.tcl $(STAMPS)/global_route.sum)
 
-$(STAMPS)/final.sum: $(STAMPS)/detail_route.sum FORCE
-	$(call stamp,final,flow/final.tcl $(STAMPS)/detail_route.sum)
+$(STAMPS)/eco.sum: $(STAMPS)/detail_route.sum FORCE
+	$(call stamp,eco,flow/extract.tcl flow/eco.tcl constraints/func.sdc $(STAMPS)/detail_route.sum)
+
+$(STAMPS)/final.sum: $(STAMPS)/eco.sum FORCE
+	$(call stamp,final,flow/final.tcl $(STAMPS)/eco.sum)
 
 # =============================================================================
 # Stages
@@ -126,8 +129,16 @@ detail-route: $(BUILD_DIR)/8_detail_route.odb
 $(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/detail_route.sum $(BUILD_DIR)/7_global_route.odb
 	$(call run_stage,detail_route,8_detail_route)
 
+# Timing repair on the extracted parasitics of the routed database: the
+# extraction runs in a session of its own, since the database that it reads
+# loses the router's patches
+eco: $(BUILD_DIR)/8_eco.odb
+$(BUILD_DIR)/8_eco.odb: $(STAMPS)/eco.sum $(BUILD_DIR)/8_detail_route.odb
+	$(call run_stage,extract,8_extract)
+	$(call run_stage,eco,8_eco)
+
 final: $(BUILD_DIR)/9_final.odb
-$(BUILD_DIR)/9_final.odb: $(STAMPS)/final.sum $(BUILD_DIR)/8_detail_route.odb
+$(BUILD_DIR)/9_final.odb: $(STAMPS)/final.sum $(BUILD_DIR)/8_eco.odb
 	$(call run_stage,final,9_final)
 
 # =============================================================================

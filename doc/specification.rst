@@ -402,7 +402,8 @@ at RTL freeze, with its figures in section 9.
 6.2 Macro array
 ---------------
 
-The eight banks form two columns of four rows in the middle of the core. The
+The eight banks form two columns of four rows, centred in height and set
+200 um east of the core's centre (``array_offset`` in flow/setup.tcl). The
 macros are not rotated, because their power ring has met4 on its vertical
 sides and the met5 straps must cross them. The east column is mirrored about
 the vertical axis, so that the port-1 address and control pins of all eight
@@ -418,6 +419,11 @@ each bank's read address register. The west region holds the input
 registers, demapper, compressor, writer and row tables, with APB and the
 schedule in its north part. The east region holds the read mux,
 decompressor, FIFO and output registers, kept against the array's east face.
+Nine tenths of the logic lies west of the array: with the array centred, the
+west region was about 740 um wide and its north part, where the schedule
+table lies, did not route (runs 17 and 18 of the run table); 200 um east of
+the centre, the west region is about 940 um wide and the east region about
+540 um. The outline does not change.
 
 6.3 Pins
 --------

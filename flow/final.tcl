@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_stage 8_detail_route
+read_stage 8_eco
 set ::clock_tree_built 1
 read_constraints
 

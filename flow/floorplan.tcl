@@ -83,8 +83,14 @@ if {$spare_height < 2 * $min_outer_margin || $spare_width < 2 * $min_outer_margi
         $array_width $array_height $spare_width $spare_height $min_outer_margin]
 }
 
-set west_x  [snap [expr {$core_x0 + ($core_width - $array_width) / 2}] $site_width]
+# The array sits east of centre by array_offset: nine tenths of the logic
+# lies west of it, and at the centre the schedule table and the row tables
+# crowded the west region's routing (run 18).
+set west_x  [snap [expr {$core_x0 + ($core_width - $array_width) / 2 + $array_offset}] $site_width]
 set east_x  [snap_up [expr {$west_x + $macro_width + $column_gap}] $site_width]
+if {$core_x1 - $east_x - $macro_width - $macro_halo < $min_outer_margin || $west_x - $core_x0 - $macro_halo < $min_outer_margin} {
+    error "floorplan: array_offset $array_offset leaves an east or west margin under $min_outer_margin um"
+}
 
 # The global router's tiles are 15 met2 pitches. A tile that holds a macro
 # edge and little channel has almost no capacity, yet must take the pins on

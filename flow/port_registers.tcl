@@ -193,7 +193,14 @@ foreach box $macros {
 }
 set gap_x0 [$core xMax]
 set gap_x1 [$core xMin]
-set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+# The array's own middle, since the array sits east of the core's centre
+set array_x0 [$core xMax]
+set array_x1 [$core xMin]
+foreach box $macros {
+    set array_x0 [expr {min($array_x0, [$box xMin])}]
+    set array_x1 [expr {max($array_x1, [$box xMax])}]
+}
+set middle [expr {($array_x0 + $array_x1) / 2}]
 foreach box $macros {
     if {[$box xMax] < $middle} { set gap_x0 [expr {min($gap_x0, [$box xMax])}] }
     if {[$box xMin] > $middle} { set gap_x1 [expr {max($gap_x1, [$box xMin])}] }

@@ -83,7 +83,8 @@ for {set round 0} {$round < 3} {incr round} {
     }
 }
 
-set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+# Unassigned cells go by the side of the column gap that they lie on
+set middle [expr {($west_edge + $east_edge) / 2}]
 foreach inst $open {
     if {[dict exists $side $inst]} continue
     dict set side $inst [expr {[lindex [$inst getLocation] 0] < $middle ? "west" : "east"}]

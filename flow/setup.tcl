@@ -26,6 +26,7 @@ set core_utilization   0.46
 set core_aspect_ratio  1.5
 set core_margin        10.0
 set column_gap         100.0
+set array_offset       200.0
 set channel_width      60.0
 set macro_halo         6.0
 set min_outer_margin   20.0
