@@ -14,15 +14,16 @@ set_parasitics_model
 # Layer capacity
 # =============================================================================
 
-# Cell pins and rails take much of met1 and met2. At 0.2 on both (run 17)
-# the global routes through the west region's densest part fitted, but the
-# detailed router left over 2,000 markers there after ten passes. At these
-# values the same placement read 3,657 overflow, in just those places, and
-# the placement of run 18 reads 205 before the clock tree.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.10
+# The stock 0.2 on the lower layers. At 0.45, 0.35, 0.15 and 0.10 the
+# router detoured nets along the channels: the clock trunk's net in the
+# write channel read 1.2 pF against 0.25, and cell_clk setup on the routed
+# estimate fell from -2.15 to -8.14 ns (run 18). With 0.45 and 0.35 on met1
+# and met2 alone it read -2.71 ns. The west region's crowding, which the
+# stricter values showed, is met by the array's offset instead.
+set_global_routing_layer_adjustment met1 0.20
+set_global_routing_layer_adjustment met2 0.20
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.05
 
 # =============================================================================
 # Routing
