@@ -17,8 +17,8 @@ set_parasitics_model
 # The stock 0.2 on the lower layers. At 0.45, 0.35, 0.15 and 0.10 the
 # router detoured nets along the channels: the clock trunk's net in the
 # write channel read 1.2 pF against 0.25, and cell_clk setup on the routed
-# estimate fell from -2.15 to -8.14 ns (run 18). With 0.45 and 0.35 on met1
-# and met2 alone it read -2.71 ns. The west region's crowding, which the
+# estimate fell from -1.14 to -8.14 ns (run 18). With 0.45 and 0.35 on met1
+# and met2 alone it read -4.68 ns. The west region's crowding, which the
 # stricter values showed, is met by the array's offset instead.
 set_global_routing_layer_adjustment met1 0.20
 set_global_routing_layer_adjustment met2 0.20
