@@ -15,7 +15,8 @@ was not read. Area marked * is cells and macros together. "work tree" runs
 were made from uncommitted scripts that a later commit replaced; their
 records say what differed. Overflow marked ** was measured with the clock
 nets left out of global routing. TNS marked *** is all path groups
-together, the flow's scan_en and reset recovery paths included.
+together, the flow's scan_en and reset recovery paths included. Hold
+marked **** is sign-off's worst, in shift mode at ss; func meets hold.
 
 .. table:: Runs
 
@@ -44,4 +45,10 @@ together, the flow's scan_en and reset recovery paths included.
    17   6740891    place        +0.070           0            +0.134      -         -     2,851,518*    channels.rst
    17   6740891    clock tree   -0.646           -216.46 ***  +0.051      -         -     2,889,779*    clock_tree_second.rst
    17   5684c30    global route -2.380           -349.12 ***  -0.150      298       -     2,903,035*    route_second.rst
+   18   9eca0b1    place        -0.051           -0.10        +0.123      -         -     2,863,392*    west_region.rst
+   18   9eca0b1    clock tree   -0.079           -246.63 ***  +0.055      -         -     2,902,715*    west_region.rst
+   18   9eca0b1    global route -8.138           -            -1.631      282       -     -             west_region.rst
+   19   45153a2    global route -0.225           -211.44 ***  -0.010      91        -     2,912,662*    route_third.rst
+   19   45153a2    detail route -                -            -           -         0     -             route_third.rst
+   20   work tree  sign-off     -1.324           -767.5       -1.554 ****  -         0     2,912,662*    route_third.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================
