@@ -33,15 +33,9 @@ detailed_route {*}$route_arguments
 # Antennas
 # =============================================================================
 
-# Diodes for the nets that still break the ratio after routing, and the
-# router once more for them
+# Only checked here: the diodes went in at global routing, and the ECO
+# stage, which routes again anyway, repairs what is left.
 set antenna_report [file join $build_dir 8_antennas.rpt]
-for {set round 1} {$round <= 2} {incr round} {
-    if {[check_antennas -report_file $antenna_report] == 0} break
-    repair_antennas -iterations 5 -ratio_margin 30
-    check_placement -verbose
-    detailed_route {*}$route_arguments
-}
 check_antennas -report_file $antenna_report
 
 # =============================================================================

@@ -83,9 +83,10 @@ set route_arguments [list \
     -verbose 1]
 detailed_route {*}$route_arguments
 
+# One antenna round for what the diodes of global routing left: each
+# round makes the router pass over the whole block again.
 set antenna_report [file join $build_dir 8_eco_antennas.rpt]
-for {set round 1} {$round <= 2} {incr round} {
-    if {[check_antennas -report_file $antenna_report] == 0} break
+if {[check_antennas -report_file $antenna_report] > 0} {
     repair_antennas -iterations 5 -ratio_margin 30
     check_placement -verbose
     detailed_route {*}$route_arguments

@@ -59,10 +59,13 @@ report_stage_slack rerouted
 # Antennas
 # =============================================================================
 
-# Only checked here. repair_antennas at this stage found 2,250 nets at a
-# margin of 30%, inserted 4,924 diodes and then stopped on congestion
-# (GRT-0232, run 16), so the detailed-routing stage repairs what is left
-# after routing, against the router's own wires.
+# Diodes against the global routes, before detailed routing, so that the
+# router places their wires in its one run; each later round costs a
+# detailed route of the whole block.
+if {[check_antennas -report_file [file join $build_dir 7_antennas_found.rpt]] > 0} {
+    repair_antennas -iterations 5 -ratio_margin 30
+    check_placement -verbose
+}
 check_antennas -report_file [file join $build_dir 7_antennas.rpt]
 
 # =============================================================================
