@@ -16,7 +16,7 @@ ORFS_NET   = $(ORFS_WORK)/results/sky130hd/molfetta_tdi/base/1_2_yosys.v
 OPENROAD   = BUILD_DIR=$(abspath $(BUILD_DIR)) openroad -no_init -exit -threads $(THREADS)
 STAMPS     = $(BUILD_DIR)/stamps
 
-.PHONY: all views synth floorplan pdn scan gpl place cts global-route detail-route eco final gds check check-place image ci clean FORCE
+.PHONY: all views synth floorplan pdn scan gpl place cts shift-hold global-route detail-route eco final gds check check-place image ci clean FORCE
 
 all: gds
 
@@ -66,14 +66,17 @@ $(STAMPS)/place.sum: $(STAMPS)/gpl.sum FORCE
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
 	$(call stamp,cts,flow/cts.tcl flow/skew_schedule.tcl constraints/func.sdc $(STAMPS)/place.sum)
 
-$(STAMPS)/global_route.sum: $(STAMPS)/cts.sum FORCE
-	$(call stamp,global_route,flow/global_route.tcl constraints/func.sdc $(STAMPS)/cts.sum)
+$(STAMPS)/shift_hold.sum: $(STAMPS)/cts.sum FORCE
+	$(call stamp,shift_hold,flow/shift_hold.tcl constraints/shift.sdc $(STAMPS)/cts.sum)
+
+$(STAMPS)/global_route.sum: $(STAMPS)/shift_hold.sum FORCE
+	$(call stamp,global_route,flow/global_route.tcl constraints/func.sdc $(STAMPS)/shift_hold.sum)
 
 $(STAMPS)/detail_route.sum: $(STAMPS)/global_route.sum FORCE
 	$(call stamp,detail_route,flow/detail_route.tcl $(STAMPS)/global_route.sum)
 
 $(STAMPS)/eco.sum: $(STAMPS)/detail_route.sum FORCE
-	$(call stamp,eco,flow/extract.tcl flow/eco.tcl constraints/func.sdc $(STAMPS)/detail_route.sum)
+	$(call stamp,eco,flow/extraction.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(STAMPS)/detail_route.sum)
 
 $(STAMPS)/final.sum: $(STAMPS)/eco.sum FORCE
 	$(call stamp,final,flow/final.tcl $(STAMPS)/eco.sum)
@@ -121,20 +124,26 @@ cts: $(BUILD_DIR)/6_cts.odb
 $(BUILD_DIR)/6_cts.odb: $(STAMPS)/cts.sum $(BUILD_DIR)/5_place.odb
 	$(call run_stage,cts,6_cts)
 
+# Hold in shift mode, whose scan clocks are timed together
+shift-hold: $(BUILD_DIR)/6_shift_hold.odb
+$(BUILD_DIR)/6_shift_hold.odb: $(STAMPS)/shift_hold.sum $(BUILD_DIR)/6_cts.odb
+	$(call run_stage,shift_hold,6_shift_hold)
+
 global-route: $(BUILD_DIR)/7_global_route.odb
-$(BUILD_DIR)/7_global_route.odb: $(STAMPS)/global_route.sum $(BUILD_DIR)/6_cts.odb
+$(BUILD_DIR)/7_global_route.odb: $(STAMPS)/global_route.sum $(BUILD_DIR)/6_shift_hold.odb
 	$(call run_stage,global_route,7_global_route)
 
 detail-route: $(BUILD_DIR)/8_detail_route.odb
 $(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/detail_route.sum $(BUILD_DIR)/7_global_route.odb
 	$(call run_stage,detail_route,8_detail_route)
 
-# Timing repair on the extracted parasitics of the routed database: the
-# extraction runs in a session of its own, since the database that it reads
-# loses the router's patches
+# Timing repair on the extracted parasitics of the routed database: each
+# corner's extraction runs in a session of its own, since the database that
+# it reads loses the router's patches
 eco: $(BUILD_DIR)/8_eco.odb
 $(BUILD_DIR)/8_eco.odb: $(STAMPS)/eco.sum $(BUILD_DIR)/8_detail_route.odb
-	$(call run_stage,extract,8_extract)
+	EXTRACT_CORNER=slow $(call run_stage,extract,8_extract_slow)
+	EXTRACT_CORNER=fast $(call run_stage,extract,8_extract_fast)
 	$(call run_stage,eco,8_eco)
 
 final: $(BUILD_DIR)/9_final.odb
@@ -199,7 +208,7 @@ VIEW_CHECK   = BUILD_DIR=$(abspath $(BUILD_DIR)) sta -no_init -exit flow/views.t
 .PHONY: views-handoff
 
 $(STAMPS)/handoff.sum: $(STAMPS)/final.sum FORCE
-	$(call stamp,handoff,flow/views.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc $(STAMPS)/final.sum)
+	$(call stamp,handoff,flow/views.tcl flow/extraction.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc $(STAMPS)/final.sum)
 
 views-handoff: $(HANDOFF)/molfetta_tdi.lef $(HANDOFF)/molfetta_tdi.v $(HANDOFF)/molfetta_tdi.gds \
                $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/molfetta_tdi_$(corner).lib) \

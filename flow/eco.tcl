@@ -12,11 +12,11 @@ set_parasitics_model
 
 set block [ord::get_db_block]
 
-# The extraction rules hold one model, so both corners read the same SPEF.
-# The nets that repair changes get global-routing estimates.
-set spef [file join $build_dir 8_detail_route.spef]
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# Each corner reads the SPEF extracted with its own rules. The nets that
+# repair changes get global-routing estimates.
+foreach corner {slow fast} {
+    read_spef -corner $corner [file join $build_dir 8_detail_route_$corner.spef]
+}
 report_stage_slack extracted
 report_tns
 report_check_types -max_slew -max_capacitance -violators

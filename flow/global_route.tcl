@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_stage 6_cts
+read_stage 6_shift_hold
 set ::clock_tree_built 1
 read_constraints
 set_parasitics_model

@@ -7,6 +7,7 @@
 if {[info commands set_thread_count] eq ""} { interp alias {} set_thread_count {} sta::set_thread_count }
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
 
 # =============================================================================
 # Options
@@ -30,7 +31,6 @@ set corner_libs {
     fast    sky130_fd_sc_hd__ff_n40C_1v95
     typical sky130_fd_sc_hd__tt_025C_1v80
 }
-set rcx_rules [file join $platform_dir rcx_patterns.rules]
 
 foreach item $items {
     if {$item ni {lef netlist spef lib sdc check}} { error "views: unknown item $item in VIEW_WRITE" }
@@ -111,14 +111,13 @@ if {"netlist" in $items} {
 # Parasitics of one corner
 # =============================================================================
 
-# The extraction rules hold one model, so every corner gets the same
-# nominal RC. The file names still follow the corners that read them.
+# Each corner is extracted with the kit's rules for that corner.
 # The SDC needs the parasitics for its port budgets, but the port loads it
 # sets are timed without wire until the parasitics are read once more.
 # Placement estimates serve only to try the views on an unrouted stage, and
 # are not read back from their SPEF, whose Steiner nodes OpenSTA rejects.
 proc annotate {corners write} {
-    global routed stage rcx_rules
+    global routed stage
     if {!$routed} {
         puts "views: WARNING $stage has no routing, so its parasitics are estimated from placement and not extracted"
         set_parasitics_model
@@ -130,9 +129,7 @@ proc annotate {corners write} {
         return
     }
     if {$write} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $rcx_rules
-        write_spef [handoff_file _[lindex $corners 0].spef]
+        extract_corner [lindex $corners 0] [handoff_file _[lindex $corners 0].spef]
     }
     foreach corner $corners {
         read_spef -corner $corner [handoff_file _$corner.spef]
@@ -193,7 +190,7 @@ if {"lib" in $items} {
 
     set note "/*
  * $design at the $corner corner ([dict get $corner_libs $corner]), clock ports undriven.
- * Parasitics: [expr {$routed ? "extracted by OpenRCX with the nominal rules" : "estimated from placement"}].
+ * Parasitics: [expr {$routed ? "extracted by OpenRCX with the kit's rules for the corner" : "estimated from placement"}].
  * Arcs carry none of the SDC's timing derates.
  * The SRAM $sram_master has a typical view only (TT 1.8 V 25 C),
  * so arcs through the SRAM are estimates at every corner.
