@@ -7,7 +7,14 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_stage 8_detail_route
 set ::clock_tree_built 1
-read_constraints
+# The functional constraints as sign-off reads them, with scan_en and
+# test_mode held at 0: with them free, repair spent its passes on the
+# flow-only paths from scan_en (RSZ-0075 on the scan_en tree's drivers, and
+# a worst endpoint of -1.928 ns that sign-off does not time). Shift-mode hold
+# was repaired after the clock trees.
+set ::test_controls_free 0
+read_sdc [file join $project_root constraints func.sdc]
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
 set_parasitics_model
 
 set block [ord::get_db_block]
