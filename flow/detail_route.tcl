@@ -33,8 +33,8 @@ detailed_route {*}$route_arguments
 # Antennas
 # =============================================================================
 
-# Only checked here: the diodes went in at global routing, and the ECO
-# stage, which routes again anyway, repairs what is left.
+# Only checked here: the diodes go in at global routing where its reroute
+# allows, and the ECO stage, which routes again anyway, repairs what is left.
 set antenna_report [file join $build_dir 8_antennas.rpt]
 check_antennas -report_file $antenna_report
 

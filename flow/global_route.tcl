@@ -56,27 +56,42 @@ estimate_parasitics -global_routing
 report_stage_slack rerouted
 
 # =============================================================================
+# Reports
+# =============================================================================
+
+proc report_global_route {} {
+    estimate_parasitics -global_routing
+    report_stage_slack global_route
+    report_tns
+    report_wns
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_design_area
+}
+
+report_global_route
+# Saved before antenna repair, so that the routes stand if repair stops
+save_stage 7_global_route
+
+# =============================================================================
 # Antennas
 # =============================================================================
 
 # Diodes against the global routes, before detailed routing, so that the
 # router places their wires in its one run; each later round costs a
-# detailed route of the whole block.
-if {[check_antennas -report_file [file join $build_dir 7_antennas_found.rpt]] > 0} {
-    repair_antennas -iterations 5 -ratio_margin 30
-    check_placement -verbose
+# detailed route of the whole block. Repair reroutes the nets that it
+# changes, and that reroute stopped on congestion (GRT-0232) in run 16 and
+# in a trial from run 20's clock-tree database (4,086 diodes and 1,106 jumpers, overflow
+# 91 before it). If it stops, the database saved above stands, and the ECO
+# stage repairs the antennas that remain after detailed routing.
+set antenna_nets [check_antennas -report_file [file join $build_dir 7_antennas_found.rpt]]
+if {$antenna_nets > 0} {
+    grt::set_allow_congestion 1
+    if {[catch {repair_antennas -iterations 5 -ratio_margin 30} message]} {
+        puts "global_route: WARNING antenna repair stopped ($message); 7_global_route.odb keeps the routes from before it, with $antenna_nets nets over the antenna ratio"
+    } else {
+        check_placement -verbose
+        check_antennas -report_file [file join $build_dir 7_antennas.rpt]
+        report_global_route
+        save_stage 7_global_route
+    }
 }
-check_antennas -report_file [file join $build_dir 7_antennas.rpt]
-
-# =============================================================================
-# Reports
-# =============================================================================
-
-estimate_parasitics -global_routing
-report_stage_slack global_route
-report_tns
-report_wns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
-
-save_stage 7_global_route
