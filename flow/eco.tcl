@@ -58,6 +58,16 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
+
+# Diodes for what global routing's repair left, against the routed wires and
+# in the same reroute as the timing repair: a round of its own after routing
+# made the router pass over the whole block again (run 19). OpenROAD asks
+# for one iteration on detailed routes (GRT-0121).
+set antenna_report [file join $build_dir 8_eco_antennas.rpt]
+if {[check_antennas -report_file [file join $build_dir 8_eco_antennas_found.rpt]] > 0} {
+    repair_antennas -iterations 1 -ratio_margin 30
+    check_placement -verbose
+}
 global_connect
 
 # =============================================================================
@@ -90,14 +100,6 @@ set route_arguments [list \
     -verbose 1]
 detailed_route {*}$route_arguments
 
-# One antenna round for what the diodes of global routing left: each
-# round makes the router pass over the whole block again.
-set antenna_report [file join $build_dir 8_eco_antennas.rpt]
-if {[check_antennas -report_file $antenna_report] > 0} {
-    repair_antennas -iterations 5 -ratio_margin 30
-    check_placement -verbose
-    detailed_route {*}$route_arguments
-}
 check_antennas -report_file $antenna_report
 if {![design_is_routed]} { error "eco: unrouted nets remain" }
 

@@ -79,14 +79,15 @@ save_stage 7_global_route
 # Diodes against the global routes, before detailed routing, so that the
 # router places their wires in its one run; each later round costs a
 # detailed route of the whole block. Repair reroutes the nets that it
-# changes, and that reroute stopped on congestion (GRT-0232) in run 16 and
-# in a trial from run 20's clock-tree database (4,086 diodes and 1,106 jumpers, overflow
-# 91 before it). If it stops, the database saved above stands, and the ECO
-# stage repairs the antennas that remain after detailed routing.
+# changes; without its own -allow_congestion that reroute stopped on the
+# remaining overflow (GRT-0232) in run 16, in a trial from run 20's
+# clock-tree database (4,086 diodes and 1,106 jumpers, overflow 91 before
+# it) and in run 21's first pass (4,018 diodes, overflow 82). If it stops
+# all the same, the database saved above stands, and the ECO stage repairs
+# the antennas that remain after detailed routing.
 set antenna_nets [check_antennas -report_file [file join $build_dir 7_antennas_found.rpt]]
 if {$antenna_nets > 0} {
-    grt::set_allow_congestion 1
-    if {[catch {repair_antennas -iterations 5 -ratio_margin 30} message]} {
+    if {[catch {repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion} message]} {
         puts "global_route: WARNING antenna repair stopped ($message); 7_global_route.odb keeps the routes from before it, with $antenna_nets nets over the antenna ratio"
     } else {
         check_placement -verbose
