@@ -142,8 +142,9 @@ $(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/detail_route.sum $(BUILD_DIR)/7_globa
 # it reads loses the router's patches
 eco: $(BUILD_DIR)/8_eco.odb
 $(BUILD_DIR)/8_eco.odb: $(STAMPS)/eco.sum $(BUILD_DIR)/8_detail_route.odb
-	EXTRACT_CORNER=slow $(call run_stage,extract,8_extract_slow)
-	EXTRACT_CORNER=fast $(call run_stage,extract,8_extract_fast)
+	@mkdir -p $(BUILD_DIR)/logs
+	EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/8_extract_slow.log
+	EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/8_extract_fast.log
 	$(call run_stage,eco,8_eco)
 
 final: $(BUILD_DIR)/9_final.odb
