@@ -74,31 +74,99 @@ global_connect
 # Reroute the changed nets
 # =============================================================================
 
-set changed {}
+# Signal nets of the instances whose outline comes within margin of one of
+# the given instances, from a grid of bins over every instance's outline
+proc signal_nets {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+        }
+    }
+    return $nets
+}
+
+proc neighbours {block insts margin} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set bin [expr {20 * $dbu}]
+    set grid {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+            for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+                dict lappend grid $bx,$by $inst
+            }
+        }
+    }
+    set reach [expr {round($margin * $dbu)}]
+    set found {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $reach}]; set x1 [expr {[$box xMax] + $reach}]
+        set y0 [expr {[$box yMin] - $reach}]; set y1 [expr {[$box yMax] + $reach}]
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                if {![dict exists $grid $bx,$by]} continue
+                foreach other [dict get $grid $bx,$by] {
+                    set ob [$other getBBox]
+                    if {[$ob xMax] < $x0 || [$ob xMin] > $x1 || [$ob yMax] < $y0 || [$ob yMin] > $y1} continue
+                    dict set found [$other getName] $other
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+proc destroy_wires {nets} {
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+
+set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
-    }
+    lappend moved $inst
 }
+set changed [signal_nets $moved]
 set added [expr {[llength [$block getInsts]] - [dict size $before]}]
-dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
+destroy_wires $changed
 puts "eco: [dict size $changed] nets to route again, $added cells added"
 
 global_route -end_incremental -congestion_report_file [file join $build_dir 8_eco_congestion.rpt]
 
+# The router can stop on a pin that has lost its access point (DRT-1231,
+# run 21: RESET_B pins of two unchanged registers beside new cells). The
+# wires of every net on the cells around such a pin are then taken up, and
+# the router runs again; those nets keep their guides from global routing.
 set route_arguments [list \
     -output_drc [file join $build_dir 8_eco_drc.rpt] \
     -or_seed 1 \
     -droute_end_iter 30 \
     -verbose 1]
-detailed_route {*}$route_arguments
+save_stage 8_eco_placed
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_arguments} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set blocked {}
+    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+        if {$inst ne "NULL"} { lappend blocked $inst }
+    }
+    if {$attempt >= 3 || ![llength $blocked]} { error "eco: detailed routing stopped: $message" }
+    set around [signal_nets [neighbours $block $blocked 5.0]]
+    destroy_wires $around
+    puts "eco: [llength $blocked] pins without access, [dict size $around] nets around them to route again (attempt [expr {$attempt + 1}])"
+}
 
 check_antennas -report_file $antenna_report
 if {![design_is_routed]} { error "eco: unrouted nets remain" }
