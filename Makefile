@@ -78,8 +78,8 @@ $(STAMPS)/detail_route.sum: $(STAMPS)/global_route.sum FORCE
 $(STAMPS)/eco.sum: $(STAMPS)/detail_route.sum FORCE
 	$(call stamp,eco,flow/extraction.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(STAMPS)/detail_route.sum)
 
-$(STAMPS)/final.sum: $(STAMPS)/eco.sum FORCE
-	$(call stamp,final,flow/final.tcl $(STAMPS)/eco.sum)
+$(STAMPS)/final.sum: $(STAMPS)/detail_route.sum FORCE
+	$(call stamp,final,flow/final.tcl $(STAMPS)/detail_route.sum)
 
 # =============================================================================
 # Stages
@@ -139,7 +139,11 @@ $(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/detail_route.sum $(BUILD_DIR)/7_globa
 
 # Timing repair on the extracted parasitics of the routed database: each
 # corner's extraction runs in a session of its own, since the database that
-# it reads loses the router's patches
+# it reads loses the router's patches. The final stage does not read it:
+# in run 21 its reroute of 2,985 nets did not converge (68,181 markers at
+# the first pass, 51,556 at the fifth, after a DRT-1231 retry), so the chain
+# to sign-off goes from detailed routing to final, and this target is run
+# on its own.
 eco: $(BUILD_DIR)/8_eco.odb
 $(BUILD_DIR)/8_eco.odb: $(STAMPS)/eco.sum $(BUILD_DIR)/8_detail_route.odb
 	@mkdir -p $(BUILD_DIR)/logs
@@ -148,7 +152,7 @@ $(BUILD_DIR)/8_eco.odb: $(STAMPS)/eco.sum $(BUILD_DIR)/8_detail_route.odb
 	$(call run_stage,eco,8_eco)
 
 final: $(BUILD_DIR)/9_final.odb
-$(BUILD_DIR)/9_final.odb: $(STAMPS)/final.sum $(BUILD_DIR)/8_eco.odb
+$(BUILD_DIR)/9_final.odb: $(STAMPS)/final.sum $(BUILD_DIR)/8_detail_route.odb
 	$(call run_stage,final,9_final)
 
 # =============================================================================

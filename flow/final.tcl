@@ -5,7 +5,9 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_stage 8_eco
+# The detailed-routing database: the ECO stage is not in the chain (see the
+# Makefile's eco target)
+read_stage 8_detail_route
 set ::clock_tree_built 1
 read_constraints
 
