@@ -51,4 +51,9 @@ marked **** is sign-off's worst, in shift mode at ss; func meets hold.
    19   45153a2    global route -0.225           -211.44 ***  -0.010      91        -     2,912,662*    route_third.rst
    19   45153a2    detail route -                -            -           -         0     -             route_third.rst
    20   work tree  sign-off     -1.324           -767.5       -1.554 ****  -         0     2,912,662*    route_third.rst
+   21   work tree  ECO trial    -0.218           -0.7         -            -         -     -             route_fourth.rst
+   21   b7e9eec    global route -0.562           -            +0.002       82        -     2,931,642*    route_fourth.rst
+   21   b7e9eec    detail route -                -            -            -         0     -             route_fourth.rst
+   21   f45cc8c    ECO          -0.080           -0.1         -            -         -     -             route_fourth.rst
+   21   675a312    sign-off     -1.742           -1,081       +0.007       -         0     -             route_fourth.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================
