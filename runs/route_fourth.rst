@@ -259,8 +259,14 @@ Every hold check passes in both modes at every corner: the shift-mode
 stage removed run 20's 54 misses. Setup is 0.42 ns worse than run 20's,
 and slew misses rose from 872 to 2,364 pins; the diodes (7,395) and the
 shift-mode hold buffers changed the placement around the channels, and
-neither run had a repair after extraction. Record: ``signoff run
---record`` of the same checkout wrote runs/signoff.csv.
+neither run had a repair after extraction.
+
+``signoff run --record`` of the same checkout, a second full sign-off,
+gave the same figures and wrote runs/signoff.csv, which that command
+generates (16 figures, among them setup -1.74163 ns and hold 0.006645 ns).
+It read FAIL only on the record row of signoff/pending ("nothing fails
+under the pending row molfetta_tdi:record:run: remove the row"), which was
+then removed.
 
 Own scripts
 -----------
