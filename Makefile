@@ -8,12 +8,12 @@ SHELL       := /bin/bash
 
 BUILD_DIR ?= build/molfetta_tdi
 ROWS      ?=
-THREADS   := 8
+THREADS   ?= 8
 
 RTL_FILES  = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 ORFS_WORK  = $(abspath $(BUILD_DIR))/orfs
 ORFS_NET   = $(ORFS_WORK)/results/sky130hd/molfetta_tdi/base/1_2_yosys.v
-OPENROAD   = BUILD_DIR=$(abspath $(BUILD_DIR)) openroad -no_init -exit -threads $(THREADS)
+OPENROAD   = BUILD_DIR=$(abspath $(BUILD_DIR)) THREADS=$(THREADS) openroad -no_init -exit -threads $(THREADS)
 STAMPS     = $(BUILD_DIR)/stamps
 
 .PHONY: all views synth floorplan pdn scan gpl place cts shift-hold global-route detail-route eco final gds check check-place image ci clean FORCE

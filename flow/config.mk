@@ -47,7 +47,9 @@ export SYNTH_MEMORY_MAX_BITS = 32768
 
 # The platform's adder map gives ripple chains of full-adder cells, 1 ns a
 # bit at the slow corner; the ring-base accumulators of the reader then
-# missed cell_clk by 6.8 ns at synthesis. Without it, and with ABC mapping
-# for delay, they meet it with 1.4 ns to spare.
+# missed cell_clk by 6.8 ns at synthesis. Without it they meet it with
+# 1.4 ns to spare. That figure was measured with ABC_AREA = 1, which selects
+# the flow's script named for area (dch, then map under the clock period,
+# then buffering and sizing), not its speed script.
 export ADDER_MAP_FILE =
 export ABC_AREA       = 1

@@ -15,7 +15,8 @@ set sram_master  sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lef     [file join $views_dir $sram_master.lef]
 set sram_lib     [file join $views_dir ${sram_master}_TT_1p8V_25C.lib]
 
-set_thread_count 8
+# Results repeat exactly only at one thread count; the flow runs at 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # =============================================================================
 # Settings, by stage

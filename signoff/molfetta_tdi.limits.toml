@@ -102,3 +102,12 @@ max    = 0
 [[goal]]
 figure = "bench_reader_stall_ppm"
 max    = 62500
+
+# -----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze from 46% starting utilization
+# (die 2,960.1 x 1,980.16 um, core 2,938.02 x 1,958.4 um)
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 5861500
