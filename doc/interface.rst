@@ -111,7 +111,7 @@ The register map is given below. Reset values are those after
    0x034  MERGE_LAG        RW     1           [2:0] K, 1 to 4
    0x040  STATUS           RW1C   0           event bits, below
    0x044  IRQ_EN           RW     0           one enable for each STATUS bit
-   0x048  COMMIT           RW     0           write bit 0 = 1 to commit; reads 1 while pending
+   0x048  COMMIT           RW     0           write bit 0 = 1 to commit, bit 1 = 1 to cancel; reads 1 while pending
    0x04C  FRAME_CTRL       RW     0           shadow frame control, below
    0x050  P0_BLOCK_STALLS  RO     0           [23:0] reader stalls of the last interval
    0x054  P0_BLOCK_READS   RO     0           [23:0] reads of the last interval
@@ -195,6 +195,9 @@ below.
                                           cells of the word
    shadow write during a pending commit   ``pslverr``, no effect; after the swap the shadow is free
    COMMIT while a commit is pending       no effect, no error
+   COMMIT with bits 0 and 1 both set      the cancel is taken, bit 0 is ignored
+   cancel with no commit pending          no effect, no error
+   cancel and frame start in one cycle    the swap takes place; the cancel has no effect
    frame start with a commit pending      swap at that cell, which already uses the new table
    FIFO full                              the issue stage grants nothing that needs a FIFO slot;
                                           cells wait in the queue, then ``in_ready`` falls

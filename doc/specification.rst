@@ -68,6 +68,15 @@ STATUS.NO_COMMIT and treats the active frame-control flags as zero for that
 frame. A shadow write between a commit and its swap completes with
 ``pslverr`` and has no effect.
 
+Software can cancel a pending commit by writing COMMIT with bit 1 set. The
+commit is then cleared, the shadow is free for writes again, and the next
+frame start keeps the active table and sets STATUS.NO_COMMIT. A commit that
+misses its frame start (it arrives just after it) would otherwise be applied
+at the following frame start, so software that finds the commit late cancels
+it, writes the next frame's table and commits again. A cancel in the cycle
+of an accepted frame-start cell comes too late: the swap takes place and the
+cancel has no effect. A cancel with no commit pending has no effect.
+
 The frame control gives, for each pipe, a block-start flag, a load-branch
 flag and a start branch. These act on the first kept cell of the pipe in the
 frame. If the pipe has no cell in that frame, they have no effect.
@@ -523,6 +532,12 @@ The RTL is frozen at commit 1355234, with ROWS = 123. The outline below is
 the one that 46% utilization gives on that netlist, and the floorplan keeps
 it from then on. A later RTL change needs a reason from a report, a review or
 a failing test.
+
+Two changes were made after the freeze, both in the schedule. The shadow
+table is written a byte at a time with an enable for each byte of each
+entry, because its read-modify-write was the worst setup path of the routed
+block in run 21. COMMIT gained its cancel bit (section 2.1) for case S5 of
+the design review. The outline is unchanged.
 
 .. table:: Frozen outline
 

@@ -98,6 +98,7 @@ module molfetta_tdi #(
   logic [31:0] sched_wdata;
   logic [3:0]  sched_strb;
   logic        commit_set;
+  logic        commit_cancel;
   logic [31:0] sched_rdata;
   logic        commit_pending;
   logic        ev_swap;
@@ -175,6 +176,7 @@ module molfetta_tdi #(
     .sched_wdata    (sched_wdata),
     .sched_strb     (sched_strb),
     .commit_set     (commit_set),
+    .commit_cancel  (commit_cancel),
     .sched_rdata    (sched_rdata),
     .commit_pending (commit_pending),
     .ev_swap        (ev_swap),
@@ -211,6 +213,7 @@ module molfetta_tdi #(
     .sched_wdata    (sched_wdata),
     .sched_strb     (sched_strb),
     .commit_set     (commit_set),
+    .commit_cancel  (commit_cancel),
     .sched_rdata    (sched_rdata),
     .commit_pending (commit_pending),
     .ev_swap        (ev_swap),

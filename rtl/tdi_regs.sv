@@ -24,6 +24,7 @@ module tdi_regs #(
   output logic [31:0] sched_wdata,
   output logic [3:0]  sched_strb,
   output logic        commit_set,
+  output logic        commit_cancel,
   input  logic [31:0] sched_rdata,
   input  logic        commit_pending,
   input  logic        ev_swap,
@@ -285,7 +286,8 @@ module tdi_regs #(
   assign sched_write = write_ok && to_schedule;
   assign sched_wdata = cap_wdata;
   assign sched_strb  = cap_strb;
-  assign commit_set  = write_ok && cap_addr == ADDR_COMMIT && cap_strb[0] && cap_wdata[0];
+  assign commit_set    = write_ok && cap_addr == ADDR_COMMIT && cap_strb[0] && cap_wdata[0] && !cap_wdata[1];
+  assign commit_cancel = write_ok && cap_addr == ADDR_COMMIT && cap_strb[0] && cap_wdata[1];
 
   // ---------------------------------------------------------------------------
   // Configuration

@@ -12,6 +12,7 @@ module tdi_schedule (
   input  logic [31:0] sched_wdata,
   input  logic [3:0]  sched_strb,
   input  logic        commit_set,
+  input  logic        commit_cancel,
   output logic [31:0] sched_rdata,
   output logic        commit_pending,
   output logic        ev_swap,
@@ -32,34 +33,56 @@ module tdi_schedule (
 
   logic [30:0] shadow [ENTRIES];
   logic [31:0] shadow_control;
-  logic [31:0] write_mask;
-  logic [31:0] shadow_word;
-  logic [31:0] merged_word;
-
-  assign write_mask = {{8{sched_strb[3]}}, {8{sched_strb[2]}}, {8{sched_strb[1]}}, {8{sched_strb[0]}}};
 
   always_comb begin
     if (sched_index[5]) begin
-      shadow_word = sched_index[4:0] == 5'd0 ? shadow_control : 32'h0;
+      sched_rdata = sched_index[4:0] == 5'd0 ? shadow_control : 32'h0;
     end else begin
-      shadow_word = {1'b0, shadow[sched_index[4:0]]};
+      sched_rdata = {1'b0, shadow[sched_index[4:0]]};
     end
   end
 
-  assign sched_rdata = shadow_word;
-  assign merged_word = (shadow_word & ~write_mask) | (sched_wdata & write_mask);
+  // Each byte of each entry has its own enable from the index and strobe, so
+  // a write never passes through the read mux (a read-modify-write here was
+  // the worst setup path of the routed block).
+  logic [ENTRIES-1:0] entry_select;
+  logic               control_select;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_select[e] = sched_write && !sched_index[5] && sched_index[4:0] == e[4:0];
+    end
+  end
+
+  assign control_select = sched_write && sched_index == 6'd32;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int e = 0; e < ENTRIES; e++) begin
         shadow[e] <= '0;
       end
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        for (int b = 0; b < 3; b++) begin
+          if (entry_select[e] && sched_strb[b]) begin
+            shadow[e][8*b +: 8] <= sched_wdata[8*b +: 8];
+          end
+        end
+        if (entry_select[e] && sched_strb[3]) begin
+          shadow[e][30:24] <= sched_wdata[30:24];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       shadow_control <= '0;
-    end else if (sched_write) begin
-      if (!sched_index[5]) begin
-        shadow[sched_index[4:0]] <= merged_word[30:0];
-      end else if (sched_index[4:0] == 5'd0) begin
-        shadow_control <= merged_word & CONTROL_BITS;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (control_select && sched_strb[b]) begin
+          shadow_control[8*b +: 8] <= sched_wdata[8*b +: 8] & CONTROL_BITS[8*b +: 8];
+        end
       end
     end
   end
@@ -81,7 +104,7 @@ module tdi_schedule (
       ev_no_commit   <= 1'b0;
     end else begin
       if (commit_pending) begin
-        commit_pending <= !swap_request;
+        commit_pending <= !swap_request && !commit_cancel;
       end else begin
         commit_pending <= commit_set;
       end
