@@ -549,7 +549,9 @@ class MolfettaTdi:
             self.irq_en = value & 0xFF
             return False
         if offset == COMMIT:
-            if data & mask & 1:
+            if data & mask & 2:
+                self.commit = False
+            elif data & mask & 1:
                 self.commit = True
             return False
         if offset == FRAME_CTRL:
@@ -653,7 +655,12 @@ class MolfettaTdi:
     # One cell_clk cycle. The issue stage works on the queue as it stood at
     # the start of the cycle, so a cell accepted now is granted next cycle at
     # the earliest. Returns in_ready.
-    def step(self, cell=None):
+    #
+    # A register write (addr, data, strb) given here takes effect in the same
+    # cycle as the cell, after it. A frame start in that cycle still sees the
+    # commit as it stood, so a cancel there comes too late and a commit there
+    # waits for the next frame start.
+    def step(self, cell=None, write=None):
         ready = len(self.queue) < QUEUE_DEPTH
         self.issue()
         if cell is not None:
@@ -661,6 +668,8 @@ class MolfettaTdi:
                 self.accept(*cell)
             else:
                 self.input_stalls += 1
+        if write is not None:
+            self.apb_write(*write)
         self.cycle += 1
         return ready
 

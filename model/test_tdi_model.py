@@ -313,6 +313,80 @@ def test_schedule_and_swap():
     assert model.pipes[0].total_reads == 2
 
 
+# Each pipe has fewer than Nr - 1 cells in all, so no cell reaches the bypass
+# branch and the reads count the kept cells.
+def test_commit_cancel():
+    model = m.MolfettaTdi()
+    configure(model, 0, m.MODE_CONV, 64, split=256)
+    configure(model, 1, m.MODE_CONV, 64, split=256)
+    cells = [(16 * k, 0, 255) for k in range(40)]
+    table = {
+        4: [m.sched_entry(0, 10, 0)],
+        5: [m.sched_entry(0, 20, 1)],
+        6: [m.sched_entry(5, 7, 0), m.sched_entry(12, 9, 1)],
+    }
+
+    def kept(frame):
+        before = [model.pipes[p].total_reads for p in (0, 1)]
+        m.feed(model, frame)
+        m.drain(model)
+        return [model.pipes[p].total_reads - before[p] for p in (0, 1)]
+
+    # Frame 4 on table 4
+    commit(model, table[4], m.frame_ctrl(block_start=(1, 1)))
+    assert kept(as_frame(cells)) == [10, 0]
+    assert model.status & m.SWAP
+    model.status = 0
+
+    # Table 5 committed just after frame start 5, then withdrawn
+    frame = as_frame(cells)
+    m.feed(model, frame[:1])
+    commit(model, table[5], 0)
+    assert model.apb_read(m.COMMIT)[0] == 1
+    assert model.apb_write(m.SCHED0 + 4, m.sched_entry(30, 2, 0))
+    assert not model.apb_write(m.COMMIT, 2)
+    assert model.apb_read(m.COMMIT)[0] == 0
+    commit(model, table[6] + [0], m.frame_ctrl(block_start=(0, 1)))
+    assert kept(frame[1:]) == [10, 0]
+    assert model.status == m.NO_COMMIT
+    model.status = 0
+
+    # Frame 6 on table 6
+    assert kept(as_frame(cells)) == [7, 9]
+    assert model.status == m.SWAP
+    model.status = 0
+
+    # Cancel with nothing pending, then bits 0 and 1 together
+    assert not model.apb_write(m.COMMIT, 2)
+    assert not model.apb_write(m.COMMIT, 3)
+    assert model.apb_read(m.COMMIT)[0] == 0
+    assert kept(as_frame(cells)) == [7, 9]
+    assert model.status == m.NO_COMMIT
+    model.status = 0
+    commit(model, table[4] + [0], 0)
+    assert not model.apb_write(m.COMMIT, 3)
+    assert model.apb_read(m.COMMIT)[0] == 0
+
+    # A cancel in the cycle of the frame start comes too late
+    assert not model.apb_write(m.COMMIT, 1)
+    frame = as_frame(cells)
+    while not model.step(frame[0], write=(m.COMMIT, 2, 0xF)):
+        pass
+    assert model.status == m.SWAP and model.apb_read(m.COMMIT)[0] == 0
+    assert kept(frame[1:]) == [10, 0]
+
+    # So does a commit, which waits for the next frame start
+    model.status = 0
+    assert not model.apb_write(m.SCHED0, table[5][0])
+    frame = as_frame(cells)
+    while not model.step(frame[0], write=(m.COMMIT, 1, 0xF)):
+        pass
+    assert model.status == m.NO_COMMIT and model.apb_read(m.COMMIT)[0] == 1
+    assert kept(frame[1:]) == [10, 0]
+    assert kept(as_frame(cells)) == [0, 20]
+    assert model.status & m.SWAP
+
+
 def test_register_rules():
     model = m.MolfettaTdi()
     assert model.apb_read(m.ID) == (m.ID_VALUE, False)
