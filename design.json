@@ -72,7 +72,8 @@
       "+test=reset_apb +seed=8",
       "+test=reset_sweep +seed=9",
       "+test=branch +seed=10",
-      "+test=shared +seed=11"
+      "+test=shared +seed=11",
+      "+test=cancel +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -856,7 +856,9 @@ module molfetta_tdi_tb;
       end
 
       ADDR_COMMIT: begin
-        if (apply && data[0] && strobe[0] && !commit_pending) begin
+        if (apply && strobe[0] && data[1]) begin
+          commit_pending = 1'b0;
+        end else if (apply && strobe[0] && data[0] && !commit_pending) begin
           commit_pending        = 1'b1;
           pending_schedule      = mirror_schedule;
           pending_frame_control = mirror_frame_control;
@@ -2521,6 +2523,196 @@ module molfetta_tdi_tb;
   endtask
 
   // ===========================================================================
+  // Run: cancel of a late commit
+  // ===========================================================================
+  task automatic expect_status(logic [1:0] frame_bits, string after);
+    logic [31:0] value;
+    #(CELL_EVENT_NS + 50.0);
+    reg_read(ADDR_STATUS, value);
+    if (value[1:0] !== frame_bits)
+      fail($sformatf("STATUS %h after %s, SWAP and NO_COMMIT expected %b", value, after, frame_bits));
+    reg_write(ADDR_STATUS, 32'h3);
+  endtask
+
+  task automatic expect_commit(bit pending, string after);
+    logic [31:0] value;
+    reg_read(ADDR_COMMIT, value);
+    if (value !== 32'(pending)) fail($sformatf("COMMIT reads %h after %s", value, after));
+  endtask
+
+  // A COMMIT write, started when its request edge is clear of cell_clk
+  // edges, with a frame start placed a given number of cell_clk edges after
+  // the request is first sampled. The accesses bypass the register model,
+  // which takes a write to act when it completes. Returns SWAP and NO_COMMIT
+  // of that frame start and COMMIT after it, then leaves no commit pending.
+  realtime last_cell_edge;
+
+  always @(posedge cell_clk) last_cell_edge = $realtime;
+
+  task automatic timed_commit_write(logic [31:0] data, int delay, output logic [1:0] frame_bits,
+                                    output bit pending);
+    apb_result_t result;
+    real         phase;
+
+    wait_input_idle();
+    wait_pclk(12);
+    do begin
+      @(posedge pclk);
+      phase = $realtime + 2.0 * pclk_period - last_cell_edge;
+      phase = phase - cell_period * $floor(phase / cell_period);
+    end while (phase < 1.0 || phase > cell_period - 1.0);
+    fork
+      apb_transfer(1'b1, ADDR_COMMIT, data, 4'hF, result);
+      begin
+        @(posedge pclk iff (psel === 1'b1 && penable === 1'b1));
+        @(posedge cell_clk);
+        repeat (delay) @(posedge cell_clk);
+        #(1.0);
+        push_frame(24);
+      end
+    join
+    if (result.error) fail($sformatf("timed COMMIT write of %h completed with pslverr", data));
+    wait_frame_started();
+    wait_input_idle();
+    #(CELL_EVENT_NS + 50.0);
+    apb_transfer(1'b0, ADDR_STATUS, 32'h0, 4'h0, result);
+    frame_bits = result.data[1:0];
+    apb_transfer(1'b0, ADDR_COMMIT, 32'h0, 4'h0, result);
+    pending = result.data[0];
+    apb_transfer(1'b1, ADDR_COMMIT, 32'h2, 4'hF, result);
+    apb_transfer(1'b1, ADDR_STATUS, 32'h3, 4'hF, result);
+    commit_pending = 1'b0;
+    status_known[ST_SWAP]      = 1'b0;
+    status_known[ST_NO_COMMIT] = 1'b0;
+  endtask
+
+  // The delay at which a commit just misses the frame start puts the write
+  // in the cycle of the frame-start cell, and a cancel there must not stop
+  // the swap. Commit and cancel are taken to act after the same latency.
+  task automatic cancel_at_frame_start();
+    apb_result_t result;
+    logic [1:0]  frame_bits;
+    logic [1:0]  want;
+    bit          pending;
+    int          missed_last;
+    int          delay;
+    logic [31:0] data;
+
+    plan.delete();
+    program_frame(32'h0);
+    push_frame(24);
+    wait_frame_started();
+    expect_status(2'b10, "the empty table");
+
+    missed_last = -1;
+    for (int delay = 0; delay < 10; delay++) begin
+      timed_commit_write(32'h1, delay, frame_bits, pending);
+      note($sformatf("commit with the frame start %0d edges after the request: SWAP %0b, NO_COMMIT %0b, COMMIT %0b",
+                     delay, frame_bits[1], frame_bits[0], pending));
+      if (frame_bits == 2'b01 && pending) begin
+        if (delay != missed_last + 1) fail($sformatf("commit at delay %0d missed a frame start that an earlier one met", delay));
+        missed_last = delay;
+      end else if (frame_bits != 2'b10 || pending) begin
+        fail($sformatf("commit at delay %0d: STATUS bits %b, COMMIT %0b", delay, frame_bits, pending));
+      end
+    end
+    if (missed_last < 0 || missed_last == 9) begin
+      fail("no delay placed a COMMIT write at the frame-start cell");
+      return;
+    end
+
+    // Cancel one cycle early, in the cycle, one cycle late, and bits 0 and 1 in the cycle
+    for (int trial = 0; trial < 4; trial++) begin
+      delay = trial < 3 ? missed_last + 1 - trial : missed_last;
+      data  = trial < 3 ? 32'h2 : 32'h3;
+      want  = trial == 0 ? 2'b01 : 2'b10;
+      if (delay < 0) continue;
+      apb_transfer(1'b1, ADDR_COMMIT, 32'h1, 4'hF, result);
+      timed_commit_write(data, delay, frame_bits, pending);
+      note($sformatf("COMMIT %0d with the frame start %0d edges after the request: SWAP %0b, NO_COMMIT %0b",
+                     data, delay, frame_bits[1], frame_bits[0]));
+      if (frame_bits !== want || pending)
+        fail($sformatf("COMMIT %0d, %0d cycles before the frame-start cell: STATUS bits %b, COMMIT %0b, expected %b and 0",
+                       data, missed_last - delay, frame_bits, pending, want));
+    end
+    reg_write(ADDR_STATUS, 32'h3);
+  endtask
+
+  task automatic test_cancel();
+    apb_result_t result;
+    logic [31:0] table4 [$];
+    logic [31:0] table5 [$];
+    logic [31:0] table6 [$];
+    logic [31:0] table7 [$];
+
+    configure_conv(0, 16, 1);
+    configure_block(1, 8, 10);
+    table4 = {subslice(0, 150, 1), subslice(150, 250, 0)};
+    table5 = {subslice(0, 100, 1), subslice(300, 250, 0)};
+    table6 = {subslice(50, 120, 0), subslice(170, 300, 1), subslice(480, 40, 0)};
+    table7 = {subslice(10, 400, 0)};
+
+    // Frames 1 to 4
+    plan = {subslice(0, 200, 0), subslice(200, 160, 1)};
+    send_frame(600, frame_control(1, 1));
+    repeat (2) send_frame(600, frame_control(0, 0));
+    plan = table4;
+    send_frame(600, frame_control(0, 0));
+    wait_frame_started();
+    expect_status(2'b10, "frame start 4");
+
+    // Table 5 committed just after frame start 5, then cancelled
+    send_frame(600, 32'h0, 1'b0);
+    wait_frame_started();
+    expect_status(2'b01, "frame start 5");
+    plan = table5;
+    program_frame(frame_control(0, 1));
+    expect_commit(1'b1, "a late commit");
+    reg_access(1'b1, ADDR_SCHED + 12'd8, subslice(560, 20, 1), 4'hF, result);
+    if (!result.error) fail("shadow write during a pending commit completed without pslverr");
+    reg_write(ADDR_FRAME_CTRL, frame_control(1, 0));
+    reg_check(ADDR_SCHED + 12'd8);
+    reg_write(ADDR_COMMIT, 32'h2);
+    expect_commit(1'b0, "a cancel");
+    reg_access(1'b1, ADDR_SCHED + 12'd8, subslice(560, 20, 1), 4'hF, result);
+    if (result.error) fail("shadow write after a cancel completed with pslverr");
+    reg_check(ADDR_SCHED + 12'd8);
+    reg_check(ADDR_FRAME_CTRL);
+    plan = table6;
+    program_frame(frame_control(0, 0));
+
+    // Frame 6 on table 6
+    send_frame(600, 32'h0, 1'b0);
+    wait_frame_started();
+    expect_status(2'b10, "frame start 6");
+
+    // Cancel with nothing pending, bits 0 and 1 together
+    reg_write(ADDR_COMMIT, 32'h2);
+    expect_commit(1'b0, "a cancel with nothing pending");
+    reg_write(ADDR_COMMIT, 32'h3);
+    expect_commit(1'b0, "COMMIT 3 with nothing pending");
+    plan = table7;
+    program_frame(frame_control(1, 0));
+    reg_write(ADDR_COMMIT, 32'h3);
+    expect_commit(1'b0, "COMMIT 3 with a commit pending");
+    send_frame(600, 32'h0, 1'b0);
+    wait_frame_started();
+    expect_status(2'b01, "frame start 7");
+
+    // Frame 8 on table 7
+    send_frame(600, frame_control(1, 0));
+    wait_frame_started();
+    expect_status(2'b10, "frame start 8");
+    wait_drain();
+    check_status_quiet(8'hFF);
+
+    // Cancel in the cycle of an accepted frame-start cell
+    cancel_at_frame_start();
+    wait_drain();
+    check_status_quiet(8'hFF);
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
   initial begin
@@ -2663,6 +2855,7 @@ module molfetta_tdi_tb;
       "reset_sweep": test_reset_sweep();
       "branch":      test_branch();
       "shared":      test_shared();
+      "cancel":      test_cancel();
       default:       fail($sformatf("unknown run %s", test_name));
     endcase
 
