@@ -1134,6 +1134,8 @@ module molfetta_tdi_tb;
   int  ready_rise_edges;
   bit  ready_since_release;
 
+  realtime last_accept_time;
+
   function automatic cell_t random_cell();
     cell_t offered;
     offered.i        = 12'($signed(12'($urandom)) >>> rnd(shift_max + 1));
@@ -1178,6 +1180,7 @@ module molfetta_tdi_tb;
     // Transfer
     if (in_valid && in_ready && cell_rst_n) begin
       model_accept(current_cell);
+      last_accept_time = $realtime;
       have_cell = 1'b0;
     end else if (in_valid && !in_ready && cell_rst_n && count_stalls) begin
       input_stall_cycles++;
@@ -1686,6 +1689,98 @@ module molfetta_tdi_tb;
   endtask
 
   // ===========================================================================
+  // Counts renewed with BLOCK_DONE
+  // ===========================================================================
+  // One block of pipe p, alone on the reader after the pipe is configured
+  // again, whose last cell is accepted a given number of cell_clk edges
+  // before a register read is first sampled. The read bypasses the register
+  // model. Returns the value read.
+  task automatic timed_block_read(int p, int cols, logic [11:0] address, int lead, output logic [31:0] value);
+    apb_result_t result;
+    realtime     request;
+    realtime     sampled;
+    realtime     push_time;
+    real         phase;
+    int          cells;
+    int          edges;
+    int          placed;
+
+    pipes_off();
+    configure_block(p, 8, cols);
+    plan = {subslice(0, 64, p)};
+    program_frame(frame_control(p == 0, p == 1));
+    apb_transfer(1'b1, ADDR_STATUS, 32'hC0, 4'hF, result);
+    cells = 8 * cols;
+
+    // Request edge far enough ahead to queue the block, clear of cell_clk edges
+    @(posedge pclk);
+    edges = 100;
+    do begin
+      edges++;
+      phase = $realtime + real'(edges + 2) * pclk_period - last_cell_edge;
+      phase = phase - cell_period * $floor(phase / cell_period);
+    end while (phase < 1.0 || phase > cell_period - 1.0);
+    request   = $realtime + real'(edges + 2) * pclk_period;
+    push_time = request + cell_period - phase - real'(lead + cells + 1) * cell_period + 1.0;
+    if (push_time <= $realtime) fail($sformatf("block for a read %0d cycles later cannot be queued in time", lead));
+
+    fork
+      begin
+        #(push_time - $realtime);
+        push_frame(cells);
+      end
+      begin
+        repeat (edges) @(posedge pclk);
+        apb_transfer(1'b0, address, 32'h0, 4'h0, result);
+      end
+      begin
+        @(posedge pclk iff (psel === 1'b1 && penable === 1'b1));
+        @(posedge cell_clk);
+        sampled = $realtime;
+      end
+    join
+    value  = result.data;
+    placed = int'((sampled - last_accept_time) / cell_period);
+    if (result.error) fail($sformatf("timed read of %h completed with pslverr", address));
+    if (placed != lead)
+      fail($sformatf("last block cell %0d cell_clk edges before the read, %0d planned", placed, lead));
+    #(2000.0);
+    wait_drain();
+  endtask
+
+  // The read placement at which STATUS first shows P_BLOCK_DONE must also
+  // show the renewed count, and the one before it the count of the block
+  // before. Reads of STATUS and the count are taken to be sampled alike.
+  task automatic counts_with_block_done(int p);
+    logic [31:0] value;
+    int          seen;
+    int          unseen;
+    int          middle;
+
+    unseen = 0;
+    seen   = 120;
+    timed_block_read(p, 2, ADDR_STATUS, unseen, value);
+    if (value[ST_BLOCK_DONE + p]) fail($sformatf("P%0d_BLOCK_DONE set as the last cell of its block arrived", p));
+    timed_block_read(p, 2, ADDR_STATUS, seen, value);
+    if (!value[ST_BLOCK_DONE + p]) fail($sformatf("P%0d_BLOCK_DONE not set %0d cycles after the block", p, seen));
+    while (seen - unseen > 1) begin
+      middle = (seen + unseen) / 2;
+      timed_block_read(p, 2, ADDR_STATUS, middle, value);
+      if (value[ST_BLOCK_DONE + p]) seen = middle;
+      else unseen = middle;
+    end
+    note($sformatf("P%0d_BLOCK_DONE first read %0d cycles after the last cell of the block", p, seen));
+
+    for (int lead = seen - 1; lead <= seen; lead++) begin
+      timed_block_read(p, 3, addr_stalls(p), 0, value);
+      timed_block_read(p, 2, addr_reads(p), lead, value);
+      if (value !== (lead == seen ? 32'd16 : 32'd24))
+        fail($sformatf("P%0d_BLOCK_READS reads %0d %0d cycles after a block of 16 that followed one of 24, P%0d_BLOCK_DONE at %0d",
+                       p, value, lead, p, seen));
+    end
+  endtask
+
+  // ===========================================================================
   // Run: block mode with a short frame, a missing marker and backpressure
   // ===========================================================================
   task automatic test_block();
@@ -1749,6 +1844,11 @@ module molfetta_tdi_tb;
       wait_drain();
       check_status_quiet(8'hFF);
     end
+
+    // Counts renewed in the cycle that sets BLOCK_DONE
+    for (int p = 0; p < 2; p++) counts_with_block_done(p);
+    reg_write(ADDR_STATUS, 32'hFF);
+    check_status_quiet(8'hFF);
   endtask
 
   // ===========================================================================
