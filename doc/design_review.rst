@@ -12,7 +12,7 @@ Design review record
 
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. Each finding below was worked
-through a concrete case. A second set of cases (S1 to S4) came from a later
+through a concrete case. A second set of cases (S1 to S6) came from a later
 reading of the plan against the requirements. The table gives each case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg.
@@ -71,8 +71,7 @@ The findings and their coverage are listed below.
      - Only a domain's own reset acts asynchronously. Other resets arrive
        through level handshakes and act at the domain's edge. APB held data
        is not reset.
-     - ``reset_cell``, ``reset_fec``, ``reset_apb``, ``reset_all``,
-       ``reset_min``
+     - ``reset_cell``, ``reset_fec``, ``reset_apb``, ``reset_sweep``
    * - R6
      - The schedule swapped at every frame marker, so a marker during the
        64 APB writes left a half-new table.
@@ -138,7 +137,7 @@ The findings and their coverage are listed below.
      - serious
      - Each cell carries a read of its own pipe's previous block. Idle cycles
        serve the block pipes in turn, and blocks interleave at the output.
-     - ``twoblock``; model stall study
+     - ``shared``; model stall study
    * - S4
      - A cell_clk reset clears the write pointer of an empty FIFO, the
        pointer arrives before the flush request, and a stale entry is
@@ -146,4 +145,26 @@ The findings and their coverage are listed below.
      - serious
      - The pointers cross through two stages more than the flush request,
        which blocks new offers at once.
-     - ``reset_cell`` and ``reset_min``; FIFO scratch test of the case
+     - ``reset_cell`` and ``reset_sweep``; FIFO scratch test of the case
+   * - S5
+     - Software writes the table of frame n and commits just after frame
+       start n. The commit waits for frame start n + 1 and applies the
+       table to the wrong frame, and nothing can withdraw it.
+     - serious
+     - COMMIT bit 1 cancels a pending commit and frees the shadow. Software
+       that finds its commit late cancels it, writes the next frame's table
+       and commits again. A cancel in the cycle of the frame-start cell has
+       no effect.
+     - ``cancel``, with a cancel placed in the cycle of the frame-start
+       cell; model test of the cancel
+   * - S6
+     - A convolutional pipe is reset in traffic and configured again. Its
+       rings still hold cells from before the reset, and a branch that
+       reads before its ring has filled delivers one of them.
+     - serious
+     - Settled by the primed rule of the specification. Every branch starts
+       unprimed and delivers only after Dr visits since the pipe started,
+       so each cell it reads was written after the restart.
+     - ``reset_cell`` and ``reset_sweep``: cell_rst_n alone and with the
+       other resets in mixed traffic, the convolutional pipe configured
+       again, and every later output compared with the model

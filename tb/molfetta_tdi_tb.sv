@@ -1691,43 +1691,52 @@ module molfetta_tdi_tb;
   // ===========================================================================
   // Counts renewed with BLOCK_DONE
   // ===========================================================================
-  // One block of pipe p, alone on the reader after the pipe is configured
-  // again, whose last cell is accepted a given number of cell_clk edges
-  // before a register read is first sampled. The read bypasses the register
-  // model. Returns the value read.
-  task automatic timed_block_read(int p, int cols, logic [11:0] address, int lead, output logic [31:0] value);
+  // Convolutional pipe p alone (Nr = 12, merge lag 4, so that it stalls),
+  // configured again, fed one gapless frame of the given length, and its
+  // interval closed by a flagged frame-start cell accepted a given number of
+  // cell_clk edges before a register read is first sampled. The read
+  // bypasses the register model. Returns the value read, then the counts
+  // held once the pipe has settled.
+  task automatic timed_close_read(int p, int cells, logic [11:0] address, int lead, output logic [31:0] value,
+                                  output logic [31:0] stalls, output logic [31:0] reads);
     apb_result_t result;
     realtime     request;
     realtime     sampled;
     realtime     push_time;
     real         phase;
-    int          cells;
     int          edges;
     int          placed;
 
     pipes_off();
-    configure_block(p, 8, cols);
-    plan = {subslice(0, 64, p)};
+    reg_write(ADDR_MERGE_LAG, 32'd4);
+    configure_conv(p, 12, 1);
+    plan = {subslice(0, 400, p)};
     program_frame(frame_control(p == 0, p == 1));
+    push_frame(cells);
+    wait_input_idle();
+    program_frame(frame_control(p == 0, p == 1));
+    #(1000.0);
     apb_transfer(1'b1, ADDR_STATUS, 32'hC0, 4'hF, result);
-    cells = 8 * cols;
 
-    // Request edge far enough ahead to queue the block, clear of cell_clk edges
+    // Request edge far enough ahead to queue the cell, clear of cell_clk edges
     @(posedge pclk);
-    edges = 100;
+    edges = 60;
     do begin
       edges++;
       phase = $realtime + real'(edges + 2) * pclk_period - last_cell_edge;
       phase = phase - cell_period * $floor(phase / cell_period);
     end while (phase < 1.0 || phase > cell_period - 1.0);
     request   = $realtime + real'(edges + 2) * pclk_period;
-    push_time = request + cell_period - phase - real'(lead + cells + 1) * cell_period + 1.0;
-    if (push_time <= $realtime) fail($sformatf("block for a read %0d cycles later cannot be queued in time", lead));
+    push_time = request + cell_period - phase - real'(lead + 2) * cell_period + 1.0;
+    if (push_time <= $realtime) begin
+      fail($sformatf("frame start for a read %0d cycles later cannot be queued in time", lead));
+      push_time = $realtime;
+    end
 
     fork
       begin
         #(push_time - $realtime);
-        push_frame(cells);
+        push_frame(4);
       end
       begin
         repeat (edges) @(posedge pclk);
@@ -1740,43 +1749,60 @@ module molfetta_tdi_tb;
       end
     join
     value  = result.data;
-    placed = int'((sampled - last_accept_time) / cell_period);
+    placed = int'((sampled - last_frame_time) / cell_period);
     if (result.error) fail($sformatf("timed read of %h completed with pslverr", address));
     if (placed != lead)
-      fail($sformatf("last block cell %0d cell_clk edges before the read, %0d planned", placed, lead));
-    #(2000.0);
+      fail($sformatf("flagged frame start %0d cell_clk edges before the read, %0d planned", placed, lead));
+    #(1000.0);
+    apb_transfer(1'b0, addr_stalls(p), 32'h0, 4'h0, result);
+    stalls = result.data;
+    apb_transfer(1'b0, addr_reads(p), 32'h0, 4'h0, result);
+    reads = result.data;
     wait_drain();
   endtask
 
   // The read placement at which STATUS first shows P_BLOCK_DONE must also
-  // show the renewed count, and the one before it the count of the block
-  // before. Reads of STATUS and the count are taken to be sampled alike.
+  // show the renewed counts, and the one before it the counts of the
+  // interval before. Reads of STATUS and the counts are taken to be sampled
+  // alike.
   task automatic counts_with_block_done(int p);
     logic [31:0] value;
+    logic [31:0] stalls [2];
+    logic [31:0] reads [2];
+    logic [31:0] previous;
+    logic [31:0] renewed;
     int          seen;
     int          unseen;
     int          middle;
 
     unseen = 0;
-    seen   = 120;
-    timed_block_read(p, 2, ADDR_STATUS, unseen, value);
-    if (value[ST_BLOCK_DONE + p]) fail($sformatf("P%0d_BLOCK_DONE set as the last cell of its block arrived", p));
-    timed_block_read(p, 2, ADDR_STATUS, seen, value);
-    if (!value[ST_BLOCK_DONE + p]) fail($sformatf("P%0d_BLOCK_DONE not set %0d cycles after the block", p, seen));
+    seen   = 40;
+    timed_close_read(p, 100, ADDR_STATUS, unseen, value, stalls[1], reads[1]);
+    if (value[ST_BLOCK_DONE + p]) fail($sformatf("P%0d_BLOCK_DONE set as the flagged cell arrived", p));
+    timed_close_read(p, 100, ADDR_STATUS, seen, value, stalls[1], reads[1]);
+    if (!value[ST_BLOCK_DONE + p]) fail($sformatf("P%0d_BLOCK_DONE not set %0d cycles after the flagged cell", p, seen));
     while (seen - unseen > 1) begin
       middle = (seen + unseen) / 2;
-      timed_block_read(p, 2, ADDR_STATUS, middle, value);
+      timed_close_read(p, 100, ADDR_STATUS, middle, value, stalls[1], reads[1]);
       if (value[ST_BLOCK_DONE + p]) seen = middle;
       else unseen = middle;
     end
-    note($sformatf("P%0d_BLOCK_DONE first read %0d cycles after the last cell of the block", p, seen));
+    note($sformatf("P%0d_BLOCK_DONE first read %0d cycles after the flagged cell, interval of %0d stalls and %0d reads",
+                   p, seen, stalls[1], reads[1]));
 
     for (int lead = seen - 1; lead <= seen; lead++) begin
-      timed_block_read(p, 3, addr_stalls(p), 0, value);
-      timed_block_read(p, 2, addr_reads(p), lead, value);
-      if (value !== (lead == seen ? 32'd16 : 32'd24))
-        fail($sformatf("P%0d_BLOCK_READS reads %0d %0d cycles after a block of 16 that followed one of 24, P%0d_BLOCK_DONE at %0d",
-                       p, value, lead, p, seen));
+      for (int count = 0; count < 2; count++) begin
+        timed_close_read(p, 200, ADDR_STATUS, 0, value, stalls[0], reads[0]);
+        if (stalls[0] == stalls[1] || reads[0] == reads[1])
+          fail($sformatf("pipe %0d intervals of 200 and 100 cells give the same counts, %0d and %0d",
+                         p, stalls[0], reads[0]));
+        timed_close_read(p, 100, count ? addr_reads(p) : addr_stalls(p), lead, value, stalls[1], reads[1]);
+        previous = count ? reads[0] : stalls[0];
+        renewed  = count ? reads[1] : stalls[1];
+        if (value !== (lead == seen ? renewed : previous))
+          fail($sformatf("P%0d_BLOCK_%s reads %0d %0d cycles after the flagged cell, P%0d_BLOCK_DONE at %0d, counts %0d before and %0d after",
+                         p, count ? "READS" : "STALLS", value, lead, p, seen, previous, renewed));
+      end
     end
   endtask
 
@@ -1844,11 +1870,6 @@ module molfetta_tdi_tb;
       wait_drain();
       check_status_quiet(8'hFF);
     end
-
-    // Counts renewed in the cycle that sets BLOCK_DONE
-    for (int p = 0; p < 2; p++) counts_with_block_done(p);
-    reg_write(ADDR_STATUS, 32'hFF);
-    check_status_quiet(8'hFF);
   endtask
 
   // ===========================================================================
@@ -1915,6 +1936,11 @@ module molfetta_tdi_tb;
         fail($sformatf("pipe %0d counts changed inside an interval: %0d / %0d, then %0d / %0d",
                        p, stalls, reads, later_stalls, later_reads));
     end
+    check_status_quiet(8'hFF);
+
+    // Counts renewed in the cycle that sets BLOCK_DONE
+    for (int p = 0; p < 2; p++) counts_with_block_done(p);
+    reg_write(ADDR_STATUS, 32'hFF);
     check_status_quiet(8'hFF);
   endtask
 
