@@ -1771,6 +1771,7 @@ module molfetta_tdi_tb;
     logic [31:0] reads [2];
     logic [31:0] previous;
     logic [31:0] renewed;
+    string       field;
     int          seen;
     int          unseen;
     int          middle;
@@ -1799,9 +1800,11 @@ module molfetta_tdi_tb;
         timed_close_read(p, 100, count ? addr_reads(p) : addr_stalls(p), lead, value, stalls[1], reads[1]);
         previous = count ? reads[0] : stalls[0];
         renewed  = count ? reads[1] : stalls[1];
+        if (count) field = "READS";
+        else field = "STALLS";
         if (value !== (lead == seen ? renewed : previous))
           fail($sformatf("P%0d_BLOCK_%s reads %0d %0d cycles after the flagged cell, P%0d_BLOCK_DONE at %0d, counts %0d before and %0d after",
-                         p, count ? "READS" : "STALLS", value, lead, p, seen, previous, renewed));
+                         p, field, value, lead, p, seen, previous, renewed));
       end
     end
   endtask
