@@ -203,35 +203,43 @@ $(BUILD_DIR)/9_final.png: $(BUILD_DIR)/9_final.gds flow/layout_image.py
 # =============================================================================
 
 HANDOFF      = $(BUILD_DIR)/handoff
+MODEL_DIR    = $(BUILD_DIR)/timing_model
 VIEW_STAGE  ?= 9_final
 VIEW_CORNERS = slow fast typical
 VIEW_MODES   = func shift
 VIEW_INPUTS  = $(STAMPS)/handoff.sum $(BUILD_DIR)/$(VIEW_STAGE).odb $(BUILD_DIR)/views/.done
-VIEW_RUN     = BUILD_DIR=$(abspath $(BUILD_DIR)) VIEW_STAGE=$(VIEW_STAGE) openroad -no_init -exit -threads $(THREADS) flow/views.tcl
-VIEW_CHECK   = BUILD_DIR=$(abspath $(BUILD_DIR)) sta -no_init -exit flow/views.tcl
+VIEW_RUN     = BUILD_DIR=$(abspath $(BUILD_DIR)) VIEW_STAGE=$(VIEW_STAGE) THREADS=$(THREADS) openroad -no_init -exit -threads $(THREADS) flow/views.tcl
+VIEW_MARGIN  = BUILD_DIR=$(abspath $(BUILD_DIR)) THREADS=$(THREADS) sta -no_init -exit -threads $(THREADS) flow/views.tcl
+MODEL_CHECK  = BUILD_DIR=$(abspath $(BUILD_DIR)) THREADS=$(THREADS) sta -no_init -exit -threads $(THREADS) scripts/check_timing_model.tcl
 
-.PHONY: views-handoff
+.PHONY: views-handoff check-timing-model
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(MODEL_DIR)/molfetta_tdi_$(corner).lib)
 
 $(STAMPS)/handoff.sum: $(STAMPS)/final.sum FORCE
-	$(call stamp,handoff,flow/views.tcl flow/extraction.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc $(STAMPS)/final.sum)
+	$(call stamp,handoff,flow/views.tcl flow/extraction.tcl flow/setup.tcl scripts/check_timing_model.tcl constraints/func.sdc constraints/shift.sdc $(STAMPS)/final.sum)
 
-views-handoff: $(HANDOFF)/molfetta_tdi.lef $(HANDOFF)/molfetta_tdi.v $(HANDOFF)/molfetta_tdi.gds \
-               $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/molfetta_tdi_$(corner).lib) \
+views-handoff: $(HANDOFF)/molfetta_tdi.lef $(HANDOFF)/molfetta_tdi.v $(HANDOFF)/molfetta_tdi_pg.v $(HANDOFF)/molfetta_tdi.gds \
+               $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/molfetta_tdi_$(corner).spef) \
+               $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/molfetta_tdi_$(corner).lib $(HANDOFF)/molfetta_tdi_$(corner)_early.lib) \
                $(foreach mode,$(VIEW_MODES),$(HANDOFF)/molfetta_tdi_$(mode).sdc)
 
 $(HANDOFF)/molfetta_tdi.lef $(HANDOFF)/molfetta_tdi.v $(HANDOFF)/molfetta_tdi_pg.v &: $(VIEW_INPUTS)
 	@mkdir -p $(BUILD_DIR)/logs
 	VIEW_WRITE="lef netlist" $(VIEW_RUN) 2>&1 | tee $(BUILD_DIR)/logs/views_abstract.log
 
-# One session per corner, with only that corner's Liberty loaded; the model
-# is read back in sta before it counts as made
-$(HANDOFF)/molfetta_tdi_%.spef $(HANDOFF)/molfetta_tdi_%.lib: $(VIEW_INPUTS)
+# One session per corner, with only that corner's Liberty loaded. The model
+# as written leaves out the derates; the margin session folds them in, and
+# the model counts as made once it bounds flat timing.
+$(HANDOFF)/molfetta_tdi_%.spef $(MODEL_DIR)/molfetta_tdi_%.lib: $(VIEW_INPUTS)
 	@mkdir -p $(BUILD_DIR)/logs
 	VIEW_CORNER=$* VIEW_WRITE="spef lib" $(VIEW_RUN) 2>&1 | tee $(BUILD_DIR)/logs/views_$*.log
 	@if grep -E '^\[WARNING STA-[0-9]+\].* not found' $(BUILD_DIR)/logs/views_$*.log; then \
-	    echo "views: the constraints name objects that do not exist"; rm -f $(HANDOFF)/molfetta_tdi_$*.lib; exit 1; fi
-	VIEW_CORNER=$* VIEW_WRITE=check $(VIEW_CHECK) 2>&1 | tee $(BUILD_DIR)/logs/views_$*_check.log \
-	    || { rm -f $(HANDOFF)/molfetta_tdi_$*.lib; exit 1; }
+	    echo "views: the constraints name objects that do not exist"; rm -f $(MODEL_DIR)/molfetta_tdi_$*.lib; exit 1; fi
+
+$(HANDOFF)/molfetta_tdi_%.lib $(HANDOFF)/molfetta_tdi_%_early.lib: $(MODEL_DIR)/molfetta_tdi_%.lib $(HANDOFF)/molfetta_tdi_%.spef $(HANDOFF)/molfetta_tdi.v
+	VIEW_CORNER=$* VIEW_WRITE=margin $(VIEW_MARGIN) 2>&1 | tee $(BUILD_DIR)/logs/views_$*_margin.log
+	MODEL_CORNER=$* $(MODEL_CHECK) 2>&1 | tee $(BUILD_DIR)/logs/views_$*_check.log \
+	    || { rm -f $(HANDOFF)/molfetta_tdi_$*.lib $(HANDOFF)/molfetta_tdi_$*_early.lib; exit 1; }
 
 $(HANDOFF)/molfetta_tdi_%.sdc: $(VIEW_INPUTS) $(HANDOFF)/molfetta_tdi_slow.spef $(HANDOFF)/molfetta_tdi_fast.spef
 	VIEW_MODE=$* VIEW_WRITE=sdc $(VIEW_RUN) 2>&1 | tee $(BUILD_DIR)/logs/views_sdc_$*.log
@@ -253,6 +261,7 @@ FINAL_SPEF ?= $(BUILD_DIR)/handoff/molfetta_tdi_slow.spef
 
 # Run with make -k, so that every check runs whatever fails before it
 signoff: signoff-run views-handoff own-checks
+signoff: check-timing-model
 
 signoff-run: $(BUILD_DIR)/9_final.gds
 	signoff run $(SIGNOFF_CONFIG)
@@ -270,6 +279,12 @@ check-clock: $(BUILD_DIR)/9_final.odb $(FINAL_SPEF)
 
 check-hold: $(BUILD_DIR)/9_final.odb
 	CHECK_ODB=$< openroad -no_init -exit scripts/check_hold_area.tcl
+
+check-timing-model: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/molfetta_tdi_$(corner).lib $(HANDOFF)/molfetta_tdi_$(corner)_early.lib)
+	@mkdir -p $(BUILD_DIR)/logs
+	status=0; for corner in $(VIEW_CORNERS); do \
+	    MODEL_CORNER=$$corner $(MODEL_CHECK) 2>&1 | tee $(BUILD_DIR)/logs/check_timing_model_$$corner.log || status=1; \
+	done; exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)

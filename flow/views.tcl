@@ -3,7 +3,7 @@
 # Hand-off views of the routed block
 # =============================================================================
 
-# The model read-back runs in sta, which keeps this command in its namespace
+# The margin session runs in sta, which keeps this command in its namespace
 if {[info commands set_thread_count] eq ""} { interp alias {} set_thread_count {} sta::set_thread_count }
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -33,15 +33,15 @@ set corner_libs {
 }
 
 foreach item $items {
-    if {$item ni {lef netlist spef lib sdc check}} { error "views: unknown item $item in VIEW_WRITE" }
+    if {$item ni {lef netlist spef lib sdc margin}} { error "views: unknown item $item in VIEW_WRITE" }
 }
 if {![llength $items]} { error "views: VIEW_WRITE names nothing to write" }
-if {[llength [lsearch -all -inline -regexp $items {^(spef|lib|check)$}]] && ![dict exists $corner_libs $corner]} {
+if {[llength [lsearch -all -inline -regexp $items {^(spef|lib|margin)$}]] && ![dict exists $corner_libs $corner]} {
     error "views: VIEW_CORNER must be one of [dict keys $corner_libs], not '$corner'"
 }
 if {"sdc" in $items && $mode ni {func shift}} { error "views: VIEW_MODE must be func or shift, not '$mode'" }
-if {("sdc" in $items || "check" in $items) && [llength $items] > 1} {
-    error "views: sdc and check each run in a session of their own"
+if {("sdc" in $items || "margin" in $items) && [llength $items] > 1} {
+    error "views: sdc and margin each run in a session of their own"
 }
 
 file mkdir $handoff_dir
@@ -61,7 +61,7 @@ proc has_routing {block} {
     return 0
 }
 
-if {"check" ni $items} {
+if {"margin" ni $items} {
     read_db [file join $build_dir $stage.odb]
     set block [ord::get_db_block]
     set routed [has_routing $block]
@@ -143,34 +143,13 @@ if {"spef" in $items || "lib" in $items} {
     annotate $corner [expr {"spef" in $items}]
 }
 
-# The figures that the read-back compares: clock-to-output of out_valid, and
-# setup of in_valid as seen from the port, with setup uncertainty left out
-proc arc_figures {} {
-    set figures {}
-    foreach edge {rise fall} {
-        set path [worst_path -${edge}_to out_valid]
-        dict set figures out_valid_$edge [get_property [lindex [get_property $path points] end] arrival]
-
-        set path [worst_path -${edge}_from in_valid]
-        set start [get_property [lindex [get_property $path points] 0] arrival]
-        set period [get_property [get_property $path endpoint_clock] period]
-        dict set figures in_valid_$edge [expr {$period - [get_property $path slack] - $start}]
-    }
-    return [dict map {name value} $figures { format %.4f $value }]
-}
-
-proc worst_path {option port} {
-    set paths [find_timing_paths $option [get_ports $port] -path_delay max]
-    if {![llength $paths]} { error "views: no path $option $port" }
-    return [lindex $paths 0]
-}
-
 # =============================================================================
-# Timing model of one corner
+# Timing model of one corner, as written
 # =============================================================================
 
 # write_timing_model counts a clock port's driving cell into every arc, so
-# the model is written from the functional SDC with the clock ports undriven
+# the model is written from the functional SDC with the clock ports undriven.
+# It leaves out the SDC's derates, and the margin session adds them.
 if {"lib" in $items} {
     set ::clock_tree_built 1
     set ::clock_ports_undriven 1
@@ -178,31 +157,8 @@ if {"lib" in $items} {
     set_propagated_clock [all_clocks]
     annotate $corner 0
 
-    report_checks -to [get_ports out_valid] -path_delay max -format full_clock_expanded -fields {slew cap input_pins}
-    report_checks -from [get_ports in_valid] -path_delay max -format full_clock_expanded -fields {slew cap input_pins}
-
-    set model [handoff_file _$corner.lib]
-    write_timing_model -library_name ${design}_$corner -cell_name $design $model
-
-    # Flat figures for the read-back
-    set_clock_uncertainty -setup 0 [all_clocks]
-    set flat [arc_figures]
-
-    set note "/*
- * $design at the $corner corner ([dict get $corner_libs $corner]), clock ports undriven.
- * Parasitics: [expr {$routed ? "extracted by OpenRCX with the kit's rules for the corner" : "estimated from placement"}].
- * Arcs carry none of the SDC's timing derates.
- * The SRAM $sram_master has a typical view only (TT 1.8 V 25 C),
- * so arcs through the SRAM are estimates at every corner.
- * Flat timing (ns): [join [lmap {name value} $flat {string cat "$name $value"}] {, }].
- */"
-    set file [open $model]
-    set text [read $file]
-    close $file
-    set file [open $model w]
-    puts $file $note
-    puts -nonewline $file $text
-    close $file
+    file mkdir [file join $build_dir timing_model]
+    write_timing_model -library_name ${design}_$corner -cell_name $design [file join $build_dir timing_model ${design}_$corner.lib]
 }
 
 # =============================================================================
@@ -222,100 +178,99 @@ if {"sdc" in $items} {
 }
 
 # =============================================================================
-# Model read-back (OpenSTA)
+# Derate margins (OpenSTA)
 # =============================================================================
 
-# OpenSTA links no Liberty cell as the top, so the model is placed in a
-# wrapper module whose ports carry the same names and widths.
-proc write_wrapper {cell file} {
-    set widths {}
-    set directions {}
-    set ports [$cell liberty_port_iterator]
-    while {[$ports has_next]} {
-        set port [$ports next]
-        set name [$port name]
-        dict set directions $name [sta::liberty_port_direction $port]
-        if {[$port is_bus]} {
-            set bits [$port member_iterator]
-            set indices {}
-            while {[$bits has_next]} {
-                regexp {\[(\d+)\]$} [[$bits next] name] -> index
-                lappend indices $index
-            }
-            $bits finish
-            dict set widths $name [list [tcl::mathfunc::max {*}$indices] [tcl::mathfunc::min {*}$indices]]
-        } else {
-            dict set widths $name {}
-        }
-    }
-    $ports finish
+# Each port's arcs are moved by the gap between the written model and flat
+# timing of the routed block with sign-off's derates, plus a guard, where the
+# model is the optimistic one. The late view keeps the late clock-to-output
+# for max paths, and the early view the early one for min paths. The
+# constraint arcs are the same in both.
+set guard 0.005
 
-    set declarations {}
-    set connections {}
-    dict for {name range} $widths {
-        set direction [dict get $directions $name]
-        if {$direction ni {input output}} { error "views: model port $name is $direction" }
-        set bus [expr {[llength $range] ? "\[[join $range :]\] " : ""}]
-        lappend declarations "  $direction $bus$name;"
-        lappend connections "    .${name}(${name})"
-    }
-    puts $file "module ${::design}_model ([join [dict keys $widths] {, }]);"
-    puts $file [join $declarations \n]
-    puts $file "  $::design model (\n[join $connections ,\n]\n  );"
-    puts $file "endmodule"
+proc shift_values {line offset} {
+    if {![regexp {^(.*?")([^"]*)(".*)$} $line -> head numbers tail]} { return $line }
+    set shifted [lmap number [split $numbers ,] { format %.5f [expr {[string trim $number] + $offset}] }]
+    return $head[join $shifted ,]$tail
 }
 
-if {"check" in $items} {
-    set model [handoff_file _$corner.lib]
-    if {![file readable $model]} { error "views: cannot read $model" }
+proc margined_model {text offsets view} {
+    set lines {}
+    set pin ""
+    set related ""
+    set kind ""
+    set table ""
+    set values 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set related ""
+            set kind ""
+        }
+        regexp {related_pin : "([^"]+)"} $line -> related
+        if {[regexp {timing_type : (\w+)} $line -> type]} {
+            set kind [expr {$type eq "rising_edge" ? $view : [string map {_rising ""} $type]}]
+        }
+        if {[regexp {^\s*(\w+)\(\w*\) \{} $line -> group]} {
+            set table [expr {$group in {rise_constraint fall_constraint cell_rise cell_fall} ? $group : ""}]
+        }
+        if {[string match *values(* $line]} { set values 1 }
+        if {$table ne "" && $values} {
+            set edge [expr {[string match *rise* $table] ? "rise" : "fall"}]
+            set key [list $pin $related $kind $edge]
+            if {[dict exists $offsets $key]} { set line [shift_values $line [dict get $offsets $key]] }
+        }
+        if {[string match *)\;* $line]} { set values 0 }
+        if {[regexp {^\s*\}} $line]} { set table "" }
+        lappend lines $line
+    }
+    return [join $lines \n]
+}
 
-    set file [open $model]
+if {"margin" in $items} {
+    set ::model_figures_only 1
+    source [file join $project_root scripts check_timing_model.tcl]
+
+    set raw [file join $build_dir timing_model ${design}_$corner.lib]
+    set work [file join $build_dir timing_model ${design}_$corner]
+    set flat [measure flat $corner $work.flat]
+    set model [dict get [measure model $corner $work.model MODEL_CLOCKS=$work.flat MODEL_LIB=$raw MODEL_EARLY=] figures]
+
+    # Offsets on the tables, in the direction that makes each figure worse
+    set offsets {}
+    set largest {setup 0 hold 0 late 0 early 0}
+    dict for {key value} [dict get $flat figures] {
+        if {![dict exists $model $key]} continue
+        set kind [lindex $key 2]
+        set margin [expr {max(0.0, [gap $kind $value [dict get $model $key]] + $guard)}]
+        dict set offsets $key [expr {$kind eq "early" ? -$margin : $margin}]
+        if {$margin > [dict get $largest $kind]} { dict set largest $kind $margin }
+    }
+
+    set file [open $raw]
     set text [read $file]
     close $file
-    if {![regexp {^/\*.*arcs through the SRAM are estimates.*\*/\s*library} $text]} {
-        error "views: $model has no header note on the SRAM estimates"
+    if {[regexp {timing_type : (setup|hold)_falling|timing_type : falling_edge} $text]} {
+        error "views: $raw has arcs on a falling clock edge, which the margins do not cover"
     }
-    if {![regexp {Flat timing \(ns\): ([^\n]+)\.\n} $text -> listed]} {
-        error "views: $model has no flat figures in its header"
+    foreach view {late early} {
+        set name [expr {$view eq "late" ? "${design}_$corner.lib" : "${design}_${corner}_early.lib"}]
+        set other [expr {$view eq "late" ? "${design}_${corner}_early.lib, read with -min," : "${design}_$corner.lib, read with -max,"}]
+        set file [open [file join $handoff_dir $name] w]
+        puts $file "/*
+ * $design at the $corner corner ([dict get $corner_libs $corner]), $view view.
+ * Written from the routed block with parasitics extracted by OpenRCX for the
+ * corner and the clock ports undriven. The arcs carry sign-off's derates
+ * (5 % on cells and wires, 10 % on the SRAM) as a margin on each port,
+ * measured against flat timing of the block: up to [format %.3f [dict get $largest setup]] ns on setup,
+ * [format %.3f [dict get $largest hold]] ns on hold, [format %.3f [dict get $largest late]] ns on the late and [format %.3f [dict get $largest early]] ns on the early
+ * clock-to-output. This view serves [expr {$view eq "late" ? "max" : "min"}] paths, $other
+ * the [expr {$view eq "late" ? "min" : "max"}] paths. The SRAM $sram_master has a typical
+ * view only (TT 1.8 V 25 C), so figures through it are estimates.
+ * Ports through the SRAM: [expr {[llength [dict get $flat sram]] ? [join [dict get $flat sram] {, }] : "none"}].
+ */"
+        puts -nonewline $file [margined_model $text $offsets $view]
+        close $file
     }
-    set flat [string map {, {}} $listed]
-
-    regexp {_(n?)(\d+)C_(\d)v(\d+)$} [dict get $corner_libs $corner] -> minus degrees volts hundredths
-    set temperature [expr {[scan $degrees %d] * ($minus eq "n" ? -1 : 1)}]
-    if {![regexp "nom_temperature +: $temperature\\.0;" $text] || ![regexp "nom_voltage +: $volts\\.$hundredths;" $text]} {
-        error "views: $model was not written at the $corner corner ($temperature C, $volts.$hundredths V)"
-    }
-
-    read_liberty [file join $cell_lib_dir [dict get $corner_libs $corner].lib]
-    read_liberty $model
-    set cell [sta::find_liberty_cell $design]
-    if {$cell eq "NULL"} { error "views: $model holds no cell $design" }
-    set file [file tempfile wrapper .v]
-    write_wrapper $cell $file
-    close $file
-    read_verilog $wrapper
-    file delete $wrapper
-    link_design ${design}_model
-
-    # Drivers and loads as in the flat session, with the latency inside the
-    # model propagated. The periods drop out of the figures.
-    create_clock -name cell_clk -period 10 [get_ports cell_clk]
-    create_clock -name fec_clk  -period 10 [get_ports fec_clk]
-    set_propagated_clock [all_clocks]
-    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
-    set_load 0.015 [all_outputs]
-    set_input_delay  0 -clock cell_clk [get_ports in_valid]
-    set_output_delay 0 -clock fec_clk  [get_ports out_valid]
-
-    report_checks -to [get_ports out_valid] -path_delay max -fields {slew cap}
-    report_checks -from [get_ports in_valid] -path_delay min_max -fields {slew cap}
-
-    # The gaps are reported and not judged. The model leaves out the derates,
-    # which act on a clock tree of several ns here.
-    dict for {name value} [arc_figures] {
-        set gap [expr {$value - [dict get $flat $name]}]
-        puts [format "views: %-7s %-14s model %8.4f ns  flat %8.4f ns  gap %6.1f ps" \
-            $corner $name $value [dict get $flat $name] [expr {$gap * 1000}]]
-    }
-    puts "views: $corner model read back"
+    file delete $work.flat $work.model
+    puts "views: $corner model margined, largest [join [lmap {kind value} $largest {format "%s %.3f ns" $kind $value}] {, }]"
 }

@@ -1,0 +1,351 @@
+.. ===========================================================================
+.. integration.rst
+.. Molfetta-TDI hand-off datasheet for chip integration
+.. ===========================================================================
+
+=================================
+Molfetta-TDI integration datasheet
+=================================
+
+1. Block
+========
+
+``molfetta_tdi`` is the pipe demapper and time deinterleaver of the receiver.
+It takes cells from the frequency deinterleaver at cell_clk, keeps the cells
+of the data pipe and its common pipe, deinterleaves them through eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` banks and offers them to frame
+reassembly at fec_clk. Software reaches it over APB at pclk. It is one flat
+level in sky130hd, placed as a hard block.
+
+The hand-off folder is built by ``make views-handoff`` from the release
+run's final database. Nothing in it is edited by hand. It contains the files
+below.
+
+.. table:: Hand-off files
+
+   =================================== ==================================================
+   file                                content
+   =================================== ==================================================
+   ``molfetta_tdi.gds``                layout, SRAM and standard cells included
+   ``molfetta_tdi.lef``                abstract: outline, pins, obstructions
+   ``molfetta_tdi.v``                  netlist without supply pins, fill and taps
+   ``molfetta_tdi_pg.v``               netlist with supply pins, every instance
+   ``molfetta_tdi_<corner>.spef``      parasitics of the routed block (slow, typical, fast)
+   ``molfetta_tdi_<corner>.lib``       timing model for max paths (slow, typical, fast)
+   ``molfetta_tdi_<corner>_early.lib`` timing model for min paths (slow, typical, fast)
+   ``molfetta_tdi_func.sdc``           constraints of the functional mode
+   ``molfetta_tdi_shift.sdc``          constraints of scan shift
+   =================================== ==================================================
+
+The corners are slow (ss, 100 C, 1.60 V), typical (tt, 25 C, 1.80 V) and
+fast (ff, -40 C, 1.95 V). Each SPEF is extracted with the kit's OpenRCX rules
+for its corner (maximum, nominal and minimum). The SDC files are written by
+OpenSTA from the project's constraints with every value resolved, and they
+source nothing. Their port delays refer to the mean clock arrival at the
+port registers through ``-reference_pin`` on register clock pins of the
+netlist, so they apply to the netlist and not to the timing model.
+
+Every figure in this datasheet is from run 21, the last full sign-off run.
+The RTL has changed in the schedule since then (specification, section 9),
+and the figures will be replaced by those of the release run.
+
+2. Outline and pins
+===================
+
+The die is 2,960.1 um wide and 1,980.16 um tall (5.861 mm\ :sup:`2`), with
+the core inset by 11.04 um. The block is not rotated or mirrored in its own
+frame. Signal routing inside uses met1 to met4. The abstract obstructs li1
+and met1 to met4 over the whole outline, so the chip routes over the block
+on met5 only, between the supply straps.
+
+The pins are placed on the edges as listed below. Each pin is 0.3 um wide on
+its layer and reaches 2 um into the outline.
+
+.. table:: Pin placement
+
+   ========= ===== =============================================================== ======================
+   edge      layer ports                                                           position
+   ========= ===== =============================================================== ======================
+   west      met3  ``cell_clk``, ``cell_rst_n``                                    y = 30.9 and 41.1 um
+   west      met3  ``in_*`` (cell input), ``in_ready``                             y = 979 to 1,051 um
+   east      met3  ``fec_clk``, ``fec_rst_n``, ``out_*``, ``out_ready``            y = 938 to 998 um
+   north     met2  ``pclk``, ``presetn``, APB, ``irq``                             x = 738 to 945 um
+   south     met2  ``scan_in``                                                     x = 62 to 78 um
+   south     met2  ``scan_en``, ``test_mode``, ``scan_out``                        x = 1,469 to 1,490 um
+   ========= ===== =============================================================== ======================
+
+``cell_clk`` enters at the southwest corner, where the block's scripted
+trunk starts with a repeater at the pin. The chip's cell_clk source must
+therefore reach the west edge 30.9 um above the block's bottom edge.
+
+The supply pins are the block's horizontal met5 straps, 1.6 um wide on a
+27.2 um pitch across the full core width, alternating ``VDD`` and ``VSS``
+(72 of each). The chip grid connects to them from met5 or with vias from a
+higher layer where the chip has one.
+
+3. Clocks
+=========
+
+The three functional clocks are asynchronous to one another and have no
+phase relation. Their figures are given below.
+
+.. table:: Clocks
+
+   ========== ============ ============= ================ ============================================
+   clock      period       frequency     setup uncertainty mean latency at the port registers (run 21)
+   ========== ============ ============= ================ ============================================
+   cell_clk   12.152 ns    82.29 MHz     0.365 ns         3.713 ns (ss), 2.107 ns (tt), 1.394 ns (ff)
+   fec_clk    10.416 ns    96.0 MHz      0.313 ns         2.118 ns (ss), 1.179 ns (tt), 0.745 ns (ff)
+   pclk       20.0 ns      50.0 MHz      0.600 ns         0.937 ns (ss), 0.533 ns (tt), 0.359 ns (ff)
+   ========== ============ ============= ================ ============================================
+
+Hold uncertainty is 0.05 ns on every clock. In scan shift one tester clock
+of 40 ns is applied to all three clock pins. The clock ports are undriven
+in the timing model, so the chip's own clock buffering is timed at the
+chip.
+
+Every path between clock domains goes through one of the crossings below.
+Each is bounded by a maximum delay of one period of the faster side, with
+clock latency ignored, and has no hold relation.
+
+.. table:: Crossings
+
+   ======================== ========== ========== ===================================
+   signal                   from       to         scheme
+   ======================== ========== ========== ===================================
+   APB request level        pclk       cell_clk   two-flop synchronizer, held data
+   APB acknowledge level    cell_clk   pclk       two-flop synchronizer, held data
+   cell_clk reset status    cell_rst_n pclk       two-flop synchronizer
+   interrupt                cell_clk   pclk       two-flop synchronizer
+   FIFO write pointer       cell_clk   fec_clk    Gray code, four stages
+   FIFO read pointer        fec_clk    cell_clk   Gray code, four stages
+   FIFO flush request       cell_clk   fec_clk    two-flop synchronizer
+   FIFO flush acknowledge   fec_clk    cell_clk   two-flop synchronizer
+   ======================== ========== ========== ===================================
+
+The chip must not add paths between the domains outside these ports.
+
+4. Resets
+=========
+
+Each domain has an active-low reset of its own. It is asserted
+asynchronously and released through a two-flop synchronizer in its domain,
+so the chip may release it at any time. Every reset must be held low for at
+least 80 ns, four pclk periods, with all three clocks running. The resets
+and what each clears are listed below.
+
+.. table:: Resets
+
+   ============== =========== ===========================================================
+   reset          domain      clears
+   ============== =========== ===========================================================
+   ``cell_rst_n`` cell_clk    demapper, compressor, queue, issue stage, writer, reader,
+                              row tables, configuration, schedule tables and the FIFO's
+                              write side
+   ``fec_rst_n``  fec_clk     the FIFO's read side and the output register
+   ``presetn``    pclk        the APB slave and its side of the request handshake
+   ============== =========== ===========================================================
+
+A reset of one domain reaches the others only through the handshakes of
+section 3, at their own clock edges. The registers read after
+``cell_rst_n`` hold the reset values of the interface description, section
+4. An APB access to a register while the cell_clk domain is in reset
+completes with ``pslverr`` high and has no effect. After ``presetn``,
+``pready`` stays low until the synchronizer has released, and an access
+then completes normally.
+
+5. Output to frame reassembly
+=============================
+
+5.1 Handshake
+-------------
+
+A cell is transferred on a rising edge of fec_clk where ``out_valid`` and
+``out_ready`` are both high. Once ``out_valid`` is high, it stays high and
+``out_pipe``, ``out_i``, ``out_q`` and ``out_block_start`` stay stable until
+the cell is accepted. ``out_ready`` may be held low for any time. Cells back
+up into the FIFO and then into the input queue, and ``in_ready`` falls when
+the queue is full. No cell is dropped for back-pressure.
+
+.. table:: Output ports
+
+   =================== ===== ========================================================
+   port                width function
+   =================== ===== ========================================================
+   ``out_valid``       1     a cell is offered
+   ``out_ready``       1     frame reassembly accepts the cell
+   ``out_pipe``        1     0 for the data pipe, 1 for the common pipe
+   ``out_i``           12    in-phase part, two's complement
+   ``out_q``           12    quadrature part, two's complement
+   ``out_block_start`` 1     first cell read of a block (block mode only)
+   =================== ===== ========================================================
+
+5.2 Order of cells
+------------------
+
+Each pipe's cells leave in deinterleaved order. The cells of the two pipes
+are not separated in time. A cell's own read goes with the cell, and in
+cycles without input the block reads a block-mode pipe's next block, taking
+the pipes in turn. Frame reassembly must therefore sort the stream by
+``out_pipe``, and blocks of the two pipes may interleave cell by cell. In
+block mode the first cell read of every block carries ``out_block_start``,
+and a block abandoned at a flagged frame is never read. In convolutional
+mode ``out_block_start`` stays low.
+
+A convolutional branch delivers cells only once it is primed, after Dr of
+its own visits since the pipe started (Dr is the branch's delay, section
+2.5 of the specification). Until then each visit writes its cell and
+delivers nothing, so the first cells of a newly started pipe come from the
+zero-delay branch alone, and the output rate of the pipe builds up over the
+first Nr x Dr cells. Frame reassembly must not count on one output cell for
+each input cell while any branch is unprimed.
+
+5.3 Latency and FIFO
+--------------------
+
+Read latency is five cell_clk cycles from the address issue to the FIFO
+write, without stalls. The FIFO holds 32 cells and crosses into fec_clk with
+Gray pointers through four stages, so a written cell can first be offered
+some six fec_clk cycles later. The FIFO depth is also readable in PARAM
+bits 15:8.
+
+5.4 Through each reset
+----------------------
+
+The output during each reset is given below.
+
+.. table:: Output through reset
+
+   ============== ======================================================================
+   reset          output behaviour
+   ============== ======================================================================
+   ``cell_rst_n`` The read side finishes the transfer that it offers (``out_valid``
+                  stays high until ``out_ready``), then flushes the FIFO. No further
+                  cell is offered until new cells have been read after the reset.
+   ``fec_rst_n``  ``out_valid`` is low during the reset and after it until the flush
+                  handshake has completed and new cells have been read. The cells in
+                  the FIFO and the read pipeline are dropped and lost to the output.
+                  The deinterleaver's state is kept.
+   ``presetn``    No effect on the output.
+   ============== ======================================================================
+
+6. Scan
+=======
+
+The block has eight scan chains, each within one clock domain, with their
+own ``scan_in`` and ``scan_out`` bits. Scan shift needs ``scan_en`` and
+``test_mode`` at 1 and one tester clock of up to 25 MHz on all three clock
+pins. ``scan_en`` holds the clock gates open. ``test_mode`` passes each raw
+reset pin around its synchronizer, so the tester drives the resets directly.
+In functional mode both must be tied or driven to 0.
+
+.. table:: Scan chains (run 21)
+
+   ======== ========== ======
+   chain    domain     flops
+   ======== ========== ======
+   0 to 5   cell_clk   1,454 each
+   6        fec_clk    68
+   7        pclk       92
+   ======== ========== ======
+
+Shift through all eight chains of the final netlist was simulated without a
+mismatch (run 21, scan-shift). The shift constraints are in
+``molfetta_tdi_shift.sdc``.
+
+7. Power
+========
+
+The supply is a single 1.8 V domain on ``VDD`` and ``VSS``, fed only from the
+met5 straps. The figures below are from sign-off of run 21, at tt with the
+switching activity of the testbench's workload.
+
+.. table:: Power (run 21, tt, workload activity)
+
+   ======================= ==========
+   part                    power
+   ======================= ==========
+   total                   121.1 mW
+   SRAM macros             60.6 mW
+   clock network           21.0 mW
+   registers               26.1 mW
+   combinational logic     13.4 mW
+   leakage                 0.14 mW
+   ======================= ==========
+
+The static drop inside the block is 0.038 % of the supply (0.68 mV, at
+``u_bank4.u_sram`` on ``VDD``) against the limit of 3 % on each rail. It is
+measured with ideal supplies at the block's met5 pins. A drop in the chip's
+grid adds to it, so the chip's budget must leave the block its share of the
+3 % at the met5 straps.
+
+8. Timing model
+===============
+
+8.1 Basis
+---------
+
+The Liberty models are written by OpenSTA from the routed block at each
+corner, in a session with only that corner's cell library loaded, with the
+SPEF of that corner and the functional constraints. The clock ports are
+undriven when the model is written, so the clock arcs start at the pin. Each
+input constraint is taken with the input driven by
+``sky130_fd_sc_hd__buf_4``, and each output delay is a table in the load.
+
+The model as OpenSTA writes it carries none of sign-off's on-chip variation
+derates (5 % on cells and wires, 10 % on the SRAM, whose view is typical
+only). The hand-off flow therefore compares each port's setup, hold and
+clock-to-output in the model with flat timing of the routed block under the
+same SPEF and constraints, and moves each arc by the gap where the model is
+optimistic, plus 5 ps. The late and early clock-to-output go into two files,
+since one Liberty arc cannot hold both.
+
+8.2 Use
+-------
+
+For each corner the chip reads ``molfetta_tdi_<corner>.lib`` for max paths
+and ``molfetta_tdi_<corner>_early.lib`` for min paths, for example
+``read_liberty -corner ff -max molfetta_tdi_fast.lib`` and
+``read_liberty -corner ff -min molfetta_tdi_fast_early.lib``. Each corner
+must be read in its own corner of the analysis, never together with another
+corner's model. The arcs already hold the block's own variation, so the
+chip's derates should leave the model's arcs out to avoid counting it twice.
+The port budgets of the interface description, section 2, are what the
+block was closed against.
+
+Ports without arcs are ``scan_en`` and ``test_mode``, which are constant in
+functional mode, and ``paddr[1:0]``, ``pprot`` and ``pwdata[31]``, which
+have no load in the netlist.
+
+8.3 Accuracy
+------------
+
+The check of the model (``make check-timing-model``, part of ``make
+signoff``) fails when any figure of a model is optimistic against flat timing
+by more than 10 ps. The worst gap of each interface at each corner is given
+in the run record of the timing model. The figures below are the model's
+port timing at the slow corner, where setup is worst.
+
+.. table:: Model port timing (run 21, slow, late view)
+
+   PLACEHOLDER
+
+No path from a port passes through an SRAM, so no figure of the model rests
+on the SRAM's typical-only view.
+
+9. Not checked
+==============
+
+The following was not checked for this hand-off:
+
+* the model at other input slews than that of ``sky130_fd_sc_hd__buf_4``,
+  and at other loads than 15 fF (its margins were measured at these);
+* pin access to the abstract from a chip-level router;
+* a chip-level drop added to the block's own;
+* the block at any corner other than the three above, and the SRAM at any
+  corner other than typical.
+
+The block itself is not signed off in run 21. Setup at ss misses by 1.742 ns
+on internal register-file paths, and slew, capacitance, clock skew and
+antenna checks are open (README, Status). These are internal to the block
+and do not appear in the model's port arcs, which meet their budgets.
