@@ -3,9 +3,9 @@
 .. Molfetta-TDI hand-off datasheet for chip integration
 .. ===========================================================================
 
-=================================
+==================================
 Molfetta-TDI integration datasheet
-=================================
+==================================
 
 1. Block
 ========
@@ -53,13 +53,13 @@ and the figures will be replaced by those of the release run.
 ===================
 
 The die is 2,960.1 um wide and 1,980.16 um tall (5.861 mm\ :sup:`2`), with
-the core inset by 11.04 um. The block is not rotated or mirrored in its own
-frame. Signal routing inside uses met1 to met4. The abstract obstructs li1
+the core inset by 11.04 um on every side. Signal routing inside uses met1 to met4. The abstract obstructs li1
 and met1 to met4 over the whole outline, so the chip routes over the block
 on met5 only, between the supply straps.
 
-The pins are placed on the edges as listed below. Each pin is 0.3 um wide on
-its layer and reaches 2 um into the outline.
+The pins are placed on the edges as listed below. The met3 pins are 0.3 um
+wide and 0.8 um deep, except ``cell_clk`` and ``cell_rst_n``, which are 2 um
+wide and 0.3 um deep. The met2 pins are 0.14 um wide and 0.485 um deep.
 
 .. table:: Pin placement
 
@@ -79,8 +79,8 @@ trunk starts with a repeater at the pin. The chip's cell_clk source must
 therefore reach the west edge 30.9 um above the block's bottom edge.
 
 The supply pins are the block's horizontal met5 straps, 1.6 um wide on a
-27.2 um pitch across the full core width, alternating ``VDD`` and ``VSS``
-(72 of each). The chip grid connects to them from met5 or with vias from a
+27.2 um pitch across the full core width, alternating ``VDD`` and ``VSS``.
+The chip grid connects to them from met5 or with vias from a
 higher layer where the chip has one.
 
 3. Clocks
@@ -91,13 +91,13 @@ phase relation. Their figures are given below.
 
 .. table:: Clocks
 
-   ========== ============ ============= ================ ============================================
-   clock      period       frequency     setup uncertainty mean latency at the port registers (run 21)
-   ========== ============ ============= ================ ============================================
-   cell_clk   12.152 ns    82.29 MHz     0.365 ns         3.713 ns (ss), 2.107 ns (tt), 1.394 ns (ff)
-   fec_clk    10.416 ns    96.0 MHz      0.313 ns         2.118 ns (ss), 1.179 ns (tt), 0.745 ns (ff)
-   pclk       20.0 ns      50.0 MHz      0.600 ns         0.937 ns (ss), 0.533 ns (tt), 0.359 ns (ff)
-   ========== ============ ============= ================ ============================================
+   ========== ============ ============= ================== ============================================
+   clock      period       frequency     setup uncertainty  mean latency at the port registers (run 21)
+   ========== ============ ============= ================== ============================================
+   cell_clk   12.152 ns    82.29 MHz     0.365 ns           3.713 ns (ss), 2.107 ns (tt), 1.394 ns (ff)
+   fec_clk    10.416 ns    96.0 MHz      0.313 ns           2.118 ns (ss), 1.179 ns (tt), 0.745 ns (ff)
+   pclk       20.0 ns      50.0 MHz      0.600 ns           0.937 ns (ss), 0.533 ns (tt), 0.359 ns (ff)
+   ========== ============ ============= ================== ============================================
 
 Hold uncertainty is 0.05 ns on every clock. In scan shift one tester clock
 of 40 ns is applied to all three clock pins. The clock ports are undriven
@@ -123,7 +123,9 @@ clock latency ignored, and has no hold relation.
    FIFO flush acknowledge   fec_clk    cell_clk   two-flop synchronizer
    ======================== ========== ========== ===================================
 
-The chip must not add paths between the domains outside these ports.
+Each port is timed to the clock of its interface only (interface
+description, section 1), so the chip must drive and sample it in that
+domain.
 
 4. Resets
 =========
@@ -310,8 +312,6 @@ and ``molfetta_tdi_<corner>_early.lib`` for min paths, for example
 must be read in its own corner of the analysis, never together with another
 corner's model. The arcs already hold the block's own variation, so the
 chip's derates should leave the model's arcs out to avoid counting it twice.
-The port budgets of the interface description, section 2, are what the
-block was closed against.
 
 Ports without arcs are ``scan_en`` and ``test_mode``, which are constant in
 functional mode, and ``paddr[1:0]``, ``pprot`` and ``pwdata[31]``, which
@@ -322,13 +322,53 @@ have no load in the netlist.
 
 The check of the model (``make check-timing-model``, part of ``make
 signoff``) fails when any figure of a model is optimistic against flat timing
-by more than 10 ps. The worst gap of each interface at each corner is given
-in the run record of the timing model. The figures below are the model's
-port timing at the slow corner, where setup is worst.
+by more than 10 ps. In run 21 every figure of the three models was 5 ps
+pessimistic after the margins, and up to 1.50 ns optimistic before them
+(run record "Timing model against flat timing", section 3). The model's port timing at the slow corner is
+given below, for the worst bit of each port and either edge. Setup and hold
+are times before and after a rising edge at the clock pin, and the outputs
+are delays from that edge into 15 fF. The test ports are timed in
+functional mode, against the clock of their chain.
 
-.. table:: Model port timing (run 21, slow, late view)
+.. table:: Model port timing (run 21, slow, ns)
 
-   PLACEHOLDER
+   =================== ========= ====== ====== ============ ============
+   port                clock     setup  hold   output late  output early
+   =================== ========= ====== ====== ============ ============
+   ``in_valid``        cell_clk  0.345  2.386  -            -
+   ``in_i``            cell_clk  -1.408 2.801  -            -
+   ``in_q``            cell_clk  -1.515 2.789  -            -
+   ``in_csi``          cell_clk  -1.642 2.815  -            -
+   ``in_sym_start``    cell_clk  -1.398 2.763  -            -
+   ``in_frame_start``  cell_clk  -1.496 2.742  -            -
+   ``in_ready``        cell_clk  -      -      4.757        4.281
+   ``out_valid``       fec_clk   -      -      2.504        2.233
+   ``out_pipe``        fec_clk   -      -      2.776        2.499
+   ``out_i``           fec_clk   -      -      2.862        2.043
+   ``out_q``           fec_clk   -      -      2.666        1.991
+   ``out_block_start`` fec_clk   -      -      2.560        2.301
+   ``out_ready``       fec_clk   4.675  -0.016 -            -
+   ``psel``            pclk      3.728  -0.312 -            -
+   ``penable``         pclk      3.118  -0.123 -            -
+   ``pwrite``          pclk      0.645  -0.074 -            -
+   ``paddr``           pclk      0.648  -0.027 -            -
+   ``pwdata``          pclk      0.631  0.083  -            -
+   ``pstrb``           pclk      0.647  -0.052 -            -
+   ``prdata``          pclk      -      -      2.611        1.738
+   ``pready``          pclk      -      -      2.274        2.031
+   ``pslverr``         pclk      -      -      2.109        1.885
+   ``irq``             pclk      -      -      2.024        1.805
+   ``cell_rst_n``      cell_clk  -      2.542  -            -
+   ``cell_rst_n``      pclk      3.366  -      -            -
+   ``fec_rst_n``       fec_clk   2.070  0.408  -            -
+   ``presetn``         pclk      1.271  0.110  -            -
+   ``scan_in``         cell_clk  -1.262 2.690  -            -
+   ``scan_in``         fec_clk   2.348  -1.682 -            -
+   ``scan_in``         pclk      1.045  -0.537 -            -
+   ``scan_out``        cell_clk  -      -      9.560        6.559
+   ``scan_out``        fec_clk   -      -      4.966        4.125
+   ``scan_out``        pclk      -      -      5.638        4.469
+   =================== ========= ====== ====== ============ ============
 
 No path from a port passes through an SRAM, so no figure of the model rests
 on the SRAM's typical-only view.
@@ -340,6 +380,11 @@ The following was not checked for this hand-off:
 
 * the model at other input slews than that of ``sky130_fd_sc_hd__buf_4``,
   and at other loads than 15 fF (its margins were measured at these);
+* the model with a real driver at a clock pin. The figures assume an ideal
+  edge at the pin. With ``sky130_fd_sc_hd__buf_4`` at ``fec_clk``, as
+  sign-off drives it, the latency inside is about 1 ns longer at ss, so
+  the chip's clock must reach each pin with a sharp edge;
+* the shift mode, which has no model;
 * pin access to the abstract from a chip-level router;
 * a chip-level drop added to the block's own;
 * the block at any corner other than the three above, and the SRAM at any
@@ -347,5 +392,5 @@ The following was not checked for this hand-off:
 
 The block itself is not signed off in run 21. Setup at ss misses by 1.742 ns
 on internal register-file paths, and slew, capacitance, clock skew and
-antenna checks are open (README, Status). These are internal to the block
-and do not appear in the model's port arcs, which meet their budgets.
+antenna checks are open (README, section Status). The worst setup paths are internal
+to the block and do not appear in the model's port arcs.
