@@ -14,8 +14,9 @@ Molfetta-TDI integration datasheet
 It takes cells from the frequency deinterleaver at cell_clk, keeps the cells
 of the data pipe and its common pipe, deinterleaves them through eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` banks and offers them to frame
-reassembly at fec_clk. Software reaches it over APB at pclk. It is one flat
-level in sky130hd, placed as a hard block.
+reassembly at fec_clk. Software reaches it over APB at pclk, with the
+registers of the interface description, section 4. It is one flat level in
+sky130hd, placed as a hard block.
 
 The hand-off folder is built by ``make views-handoff`` from the release
 run's final database. Nothing in it is edited by hand. It contains the files
@@ -193,6 +194,12 @@ the pipes in turn. Frame reassembly must therefore sort the stream by
 block mode the first cell read of every block carries ``out_block_start``,
 and a block abandoned at a flagged frame is never read. In convolutional
 mode ``out_block_start`` stays low.
+
+The pipes that a frame's cells belong to are set by the schedule that
+software commits before the frame. A frame that starts with no commit
+pending keeps the previous schedule and sets STATUS.NO_COMMIT. Software
+that commits too late for a frame start can withdraw the commit by writing
+COMMIT with bit 1 set, and then commit the next frame's schedule.
 
 A convolutional branch delivers cells only once it is primed, after Dr of
 its own visits since the pipe started (Dr is the branch's delay, section

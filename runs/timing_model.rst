@@ -58,7 +58,9 @@ reads with ``-min``. The model as written is kept in
 
 Run 21's final database, with the SPEF of each corner extracted by the view
 flow, was used throughout. The figures cover 659 port, clock and edge
-combinations at each corner. The worst optimism of the model as written is
+combinations at each corner. ``make views-handoff check-timing-model`` was
+run with two threads on a build folder holding links to run 21's final
+database and GDS, and built every view from them. The worst optimism of the model as written is
 given below in ps, by interface, with the bit where it is worst at ss.
 
 .. table:: Optimism of the model as written (run 21, ps)
@@ -87,7 +89,9 @@ given below in ps, by interface, with the bit where it is worst at ss.
    ============== ============== ====== ======= ====== ==============
 
 The check failed on every model as written, which is its run on a bad
-input:
+input. The slow model that ``make views-handoff`` kept in ``timing_model/``
+failed the final script the same way, and a missing model or an unknown
+corner fails before any session starts:
 
 .. code-block:: none
 

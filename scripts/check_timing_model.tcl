@@ -248,8 +248,7 @@ if {[catch {
         if {![file readable $file]} { error "cannot read $file" }
     }
 
-    set work [file tempfile base .figures]
-    close $work
+    close [file tempfile work .figures]
     set flat [measure flat $corner $work]
     set sram [dict get $flat sram]
     set flat [dict get $flat figures]
