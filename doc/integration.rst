@@ -106,8 +106,9 @@ in the timing model, so the chip's own clock buffering is timed at the
 chip.
 
 Every path between clock domains goes through one of the crossings below.
-Each is bounded by a maximum delay of one period of the faster side, with
-clock latency ignored, and has no hold relation.
+Each is bounded by a maximum delay of one receiving period, with clock
+latency ignored, and has no hold relation. Between cell_clk and fec_clk the
+bound is the fec_clk period in both directions.
 
 .. table:: Crossings
 
@@ -205,8 +206,9 @@ A convolutional branch delivers cells only once it is primed, after Dr of
 its own visits since the pipe started (Dr is the branch's delay, section
 2.5 of the specification). Until then each visit writes its cell and
 delivers nothing, so the first cells of a newly started pipe come from the
-zero-delay branch alone, and the output rate of the pipe builds up over the
-first Nr x Dr cells. Frame reassembly must not count on one output cell for
+zero-delay branch alone, and the output rate of the pipe builds up until
+branch 0, whose delay (Nr - 1) x M is the longest, is primed after
+Nr x (Nr - 1) x M cells of the pipe. Frame reassembly must not count on one output cell for
 each input cell while any branch is unprimed.
 
 5.3 Latency and FIFO
@@ -214,9 +216,9 @@ each input cell while any branch is unprimed.
 
 Read latency is five cell_clk cycles from the address issue to the FIFO
 write, without stalls. The FIFO holds 32 cells and crosses into fec_clk with
-Gray pointers through four stages, so a written cell can first be offered
-some six fec_clk cycles later. The FIFO depth is also readable in PARAM
-bits 15:8.
+Gray pointers through four synchronizer stages, which a written cell waits
+for before it is offered. The FIFO depth is also readable in PARAM bits
+15:8.
 
 5.4 Through each reset
 ----------------------
@@ -243,8 +245,7 @@ The output during each reset is given below.
 
 The block has eight scan chains, each within one clock domain, with their
 own ``scan_in`` and ``scan_out`` bits. Scan shift needs ``scan_en`` and
-``test_mode`` at 1 and one tester clock of up to 25 MHz on all three clock
-pins. ``scan_en`` holds the clock gates open. ``test_mode`` passes each raw
+``test_mode`` at 1 and one 25 MHz tester clock on all three clock pins. ``scan_en`` holds the clock gates open. ``test_mode`` passes each raw
 reset pin around its synchronizer, so the tester drives the resets directly.
 In functional mode both must be tied or driven to 0.
 
