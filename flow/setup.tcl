@@ -97,12 +97,73 @@ proc read_constraints {} {
     set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
 }
 
+# =============================================================================
+# Wire model
+# =============================================================================
+
+# Wire R (kOhm/um), C (pF/um) and via R (kOhm) per corner, fitted by
+# flow/rc_fit.tcl and flow/rc_fit.py to the kit's extraction of run 21's
+# routed database (OpenRCX max rules at slow, min at fast), net by net. The
+# platform's single model read extracted path resistance 40 % low at slow.
+# li1, met5 and via4 carry no wire there and keep the platform's values.
+set layer_rc {
+    slow {
+        met1  {1.713e-3 1.913e-4}
+        met2  {1.705e-3 1.592e-4}
+        met3  {3.931e-4 2.296e-4}
+        met4  {2.770e-4 2.004e-4}
+    }
+    fast {
+        met1  {9.868e-4 1.605e-4}
+        met2  {9.715e-4 1.231e-4}
+        met3  {2.616e-4 1.933e-4}
+        met4  {1.620e-4 1.681e-4}
+    }
+}
+set via_rc {
+    slow { mcon 8.806e-3  via 3.856e-3  via2 3.337e-3  via3 0.957e-3 }
+    fast { mcon 9.955e-3  via 4.395e-3  via2 2.361e-3  via3 1.617e-3 }
+}
+
+# Placement estimate, from the Steiner wire of 6_shift_hold.odb, as
+# {horizontal R C vertical R C}
+set wire_rc {
+    slow {
+        signal {1.752e-3 2.204e-4 1.625e-3 1.935e-4}
+        clock  {1.457e-3 1.925e-4 1.408e-3 2.222e-4}
+    }
+    fast {
+        signal {1.096e-3 1.842e-4 1.039e-3 1.537e-4}
+        clock  {9.518e-4 1.606e-4 9.310e-4 1.783e-4}
+    }
+}
+
+# A session may define only the slow corner, so absent corners are skipped
 proc set_parasitics_model {} {
-    global platform_dir min_routing_layer max_routing_layer min_clock_layer
+    global platform_dir min_routing_layer max_routing_layer min_clock_layer layer_rc via_rc wire_rc
 
     source [file join $platform_dir setRC.tcl]
+    dict for {corner layers} $layer_rc {
+        if {[sta::find_scene $corner] eq "NULL"} { continue }
+        dict for {layer values} $layers {
+            lassign $values resistance capacitance
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $capacitance
+        }
+        dict for {via resistance} [dict get $via_rc $corner] {
+            set_layer_rc -corner $corner -via $via -resistance $resistance
+        }
+        dict for {kind values} [dict get $wire_rc $corner] {
+            lassign $values h_resistance h_capacitance v_resistance v_capacitance
+            set_wire_rc -corner $corner -$kind -h_resistance $h_resistance -h_capacitance $h_capacitance \
+                -v_resistance $v_resistance -v_capacitance $v_capacitance
+        }
+    }
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 }
+
+# =============================================================================
+# Stages
+# =============================================================================
 
 proc save_stage {name} {
     global build_dir
