@@ -6,10 +6,11 @@
 # RC_CHECK_ODB is the database. RC_CHECK_PARASITICS is a slow-corner SPEF, or
 # placement or global_routing for an estimate with RC_CHECK_MODEL set to
 # platform (the platform's setRC.tcl) or fitted (set_parasitics_model).
-# RC_CHECK_PINS names a file of pins whose slew is reported; the extraction
-# run writes it from its own worst pins when it does not exist.
+# RC_CHECK_REFERENCE is a folder for the worst endpoints and the worst slew
+# pins of the extraction, which its run writes and the estimate runs read,
+# so that every model is read at the same pins.
 
-foreach name {RC_CHECK_ODB RC_CHECK_PARASITICS RC_CHECK_PINS} {
+foreach name {RC_CHECK_ODB RC_CHECK_PARASITICS RC_CHECK_REFERENCE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "rc_check: $name is not set" }
 }
 set ::env(BUILD_DIR) [file dirname [file normalize $::env(RC_CHECK_ODB)]]
@@ -52,14 +53,43 @@ source [file join $project_root flow skew_schedule.tcl]
 
 puts "rc_check: $label"
 
+set estimated [expr {$parasitics in {placement global_routing}}]
+set reference $::env(RC_CHECK_REFERENCE)
+file mkdir $reference
+
+proc reference_list {file script} {
+    if {![file exists $file]} {
+        if {$::estimated} { error "rc_check: $file must come from an extraction run" }
+        set channel [open $file w]
+        puts $channel [join [uplevel 1 $script] \n]
+        close $channel
+    }
+    set channel [open $file]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    return $names
+}
+
 # =============================================================================
 # Setup slack
 # =============================================================================
 
 foreach clock {cell_clk fec_clk pclk} {
     set path [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1 -corner slow -path_delay max]
-    set slack [expr {[llength $path] ? [format %.3f [get_property [lindex $path 0] slack]] : "none"}]
-    puts [format "rc_check: setup %-9s %s ns" $clock $slack]
+    set slack [expr {[llength $path] ? [format "%.3f ns" [get_property [lindex $path 0] slack]] : "none"}]
+    puts [format "rc_check: setup %-9s %s" $clock $slack]
+}
+
+set endpoints [reference_list [file join $reference endpoints.txt] {
+    lmap path [find_timing_paths -path_group cell_clk -sort_by_slack -group_path_count 10 -endpoint_path_count 1 -corner slow -path_delay max] {
+        get_full_name [get_property $path endpoint]
+    }
+}]
+foreach name $endpoints {
+    set pin [get_pins -quiet $name]
+    set path [expr {$pin eq "" ? "" : [find_timing_paths -to $pin -group_path_count 1 -corner slow -path_delay max]}]
+    set slack [expr {[llength $path] ? [format "%.3f ns" [get_property [lindex $path 0] slack]] : "absent"}]
+    puts [format "rc_check: endpoint %-48s %s" $name $slack]
 }
 
 # =============================================================================
@@ -106,26 +136,15 @@ foreach {name time} [lrange [lsort -real -decreasing -stride 2 -index 1 $latenci
 # Slew
 # =============================================================================
 
-# The worst pins are chosen once, from the extraction, so that every
-# parasitic model is read at the same pins
-set pin_file $::env(RC_CHECK_PINS)
-if {![file exists $pin_file]} {
-    if {$parasitics in {placement global_routing}} { error "rc_check: $pin_file must come from an extraction run" }
+set worst_pins [reference_list [file join $reference slew_pins.txt] {
     set slews {}
     foreach pin [get_pins -hierarchical *] {
         if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "DIODE"} { continue }
         set slew [get_property $pin slew_max]
         if {$slew ne ""} { lappend slews [get_full_name $pin] $slew }
     }
-    set channel [open $pin_file w]
-    foreach {name slew} [lrange [lsort -real -decreasing -unique -stride 2 -index 1 $slews] 0 39] {
-        puts $channel $name
-    }
-    close $channel
-}
-set channel [open $pin_file]
-set worst_pins [split [string trim [read $channel]] \n]
-close $channel
+    lmap {name slew} [lrange [lsort -real -decreasing -unique -stride 2 -index 1 $slews] 0 39] { set name }
+}]
 foreach name $worst_pins {
     set pin [get_pins -quiet $name]
     set slew [expr {$pin eq "" ? "absent" : [format "%.3f ns" [get_property $pin slew_max]]}]

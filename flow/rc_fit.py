@@ -30,6 +30,9 @@ PLATFORM_VIAS = {"mcon": 9.249146e-3, "via": 4.5e-3, "via2": 3.368786e-3,
 PLATFORM_SIGNAL = PLATFORM_LAYERS["met1"]
 PLATFORM_CLOCK = PLATFORM_LAYERS["met3"]
 
+# Layers whose values come from the clock nets alone
+CLOCK_LAYERS = ["met3", "met4"]
+
 # Layers with less than this share of the wire are not fitted
 MIN_SHARE = 0.002
 
@@ -238,7 +241,7 @@ def fit_directions(extracted, probes, nets, label, platform):
 # =============================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--stage", choices=["global_route", "placement"], required=True)
     parser.add_argument("--probes", required=True, help="folder that rc_fit.tcl wrote")
     parser.add_argument("--slow", required=True, help="SPEF of the max rules")
@@ -267,13 +270,34 @@ def main():
         print(f"== {corner}: {len(nets)} nets matched of {len(extracted)}, {len(clock)} clock")
 
         if arguments.stage == "global_route":
-            for group, label in ((nets, "all nets"), (signal, "signal nets"), (clock, "clock nets")):
-                fitted = fit_layers(extracted, probes, group, f"{corner}, {label}")
+            fits = {}
+            for group, label in ((nets, "all"), (signal, "signal"), (clock, "clock")):
+                fits[label] = fit_layers(extracted, probes, group, f"{corner}, {label} nets")
                 for name in LAYERS + VIAS:
-                    values = fitted.get(name, {})
+                    values = fits[label].get(name, {})
                     if values:
                         print(f"    {corner:<5} {name:<5} " + "  ".join(
                             f"{key} {value:.4e}" for key, value in sorted(values.items())))
+
+            # set_layer_rc cannot tell clock nets from signal nets, and the
+            # fit over all nets made the estimated clock tree up to 0.3 ns
+            # late (run 21), so met3 and met4, where the tree's long nets
+            # run, take the clock nets' values
+            print(f"model {corner}")
+            for name in LAYERS:
+                source = "clock" if name in CLOCK_LAYERS else "all"
+                if "c" in fits[source].get(name, {}):
+                    values = fits[source][name]
+                    print(f"    {name:<5} {{{values['r']:.3e} {values['c']:.3e}}}  from {source} nets")
+            print("    " + "  ".join(f"{name} {fits['all'][name]['r']:.3e}"
+                                     for name in VIAS if fits["all"].get(name, {}).get("r", 0) > 1e-6))
+
+            # The placement estimate of the clock takes the routed layers
+            # (met3 horizontal, met4 vertical): the per-net fit of its Steiner
+            # wire made the estimated tree 0.2 to 0.35 ns late (run 21)
+            horizontal, vertical = fits["clock"]["met3"], fits["clock"]["met4"]
+            print(f"    clock {{{horizontal['r']:.3e} {horizontal['c']:.3e} "
+                  f"{vertical['r']:.3e} {vertical['c']:.3e}}}  placement, from met3 and met4")
         else:
             for group, label, platform in ((signal, "signal", PLATFORM_SIGNAL),
                                            (clock, "clock", PLATFORM_CLOCK)):
@@ -281,6 +305,9 @@ def main():
                 for direction, values in fitted.items():
                     print(f"    {corner:<5} {label:<6} {direction:<10} "
                           f"r {values['r']:.4e}  c {values['c']:.4e}")
+                if label == "signal":
+                    print(f"model {corner}\n    signal {{{fitted['horizontal']['r']:.3e} {fitted['horizontal']['c']:.3e} "
+                          f"{fitted['vertical']['r']:.3e} {fitted['vertical']['c']:.3e}}}")
 
 
 if __name__ == "__main__":

@@ -105,19 +105,21 @@ proc read_constraints {} {
 # flow/rc_fit.tcl and flow/rc_fit.py to the kit's extraction of run 21's
 # routed database (OpenRCX max rules at slow, min at fast), net by net. The
 # platform's single model read extracted path resistance 40 % low at slow.
-# li1, met5 and via4 carry no wire there and keep the platform's values.
+# met3 and met4 take the values of the clock nets alone, because the values
+# of all nets made the estimated clock tree up to 0.3 ns late. li1, met5 and
+# via4 carry no wire there and keep the platform's values.
 set layer_rc {
     slow {
         met1  {1.713e-3 1.913e-4}
-        met2  {1.705e-3 1.592e-4}
-        met3  {3.931e-4 2.296e-4}
-        met4  {2.770e-4 2.004e-4}
+        met2  {1.705e-3 1.591e-4}
+        met3  {2.404e-4 2.039e-4}
+        met4  {2.271e-4 2.127e-4}
     }
     fast {
         met1  {9.868e-4 1.605e-4}
-        met2  {9.715e-4 1.231e-4}
-        met3  {2.616e-4 1.933e-4}
-        met4  {1.620e-4 1.681e-4}
+        met2  {9.714e-4 1.231e-4}
+        met3  {1.374e-4 1.740e-4}
+        met4  {1.315e-4 1.763e-4}
     }
 }
 set via_rc {
@@ -125,16 +127,18 @@ set via_rc {
     fast { mcon 9.955e-3  via 4.395e-3  via2 2.361e-3  via3 1.617e-3 }
 }
 
-# Placement estimate, from the Steiner wire of 6_shift_hold.odb, as
-# {horizontal R C vertical R C}
+# Placement estimate as {horizontal R C vertical R C}. Signal nets are
+# fitted to the Steiner wire of 6_shift_hold.odb. The clock takes the values
+# of met3 and met4, where it is routed, because the fit of its Steiner wire
+# made the estimated tree 0.2 to 0.35 ns late.
 set wire_rc {
     slow {
         signal {1.752e-3 2.204e-4 1.625e-3 1.935e-4}
-        clock  {1.457e-3 1.925e-4 1.408e-3 2.222e-4}
+        clock  {2.404e-4 2.039e-4 2.271e-4 2.127e-4}
     }
     fast {
         signal {1.096e-3 1.842e-4 1.039e-3 1.537e-4}
-        clock  {9.518e-4 1.606e-4 9.310e-4 1.783e-4}
+        clock  {1.374e-4 1.740e-4 1.315e-4 1.763e-4}
     }
 }
 
