@@ -49,6 +49,17 @@ proc inst_centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
+proc mean_centre {pins} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $pins {
+        lassign [inst_centre [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+}
+
 # The groups that span the array get a tap for each channel or margin that
 # their sinks face and each side of the column gap, so that no subtree
 # climbs past a macro row or crosses the gap
@@ -77,9 +88,57 @@ proc nearest_passage {y} {
     return $best
 }
 
+# =============================================================================
+# Clock gates
+# =============================================================================
+
+set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc place_at {inst x y} {
+    set xdbu [expr {int(round($x * $::dbu / $::site_width)) * $::site_width}]
+    set ydbu [expr {int(round($y * $::dbu / $::row_height)) * $::row_height}]
+    $inst setLocation $xdbu $ydbu
+    $inst setPlacementStatus PLACED
+}
+
+# The placer spreads a gate's registers by bit, up to 800 um apart (run 21),
+# so each gate is moved to the middle of its registers and they are packed
+# round it in two columns. The gate then drives them directly, with no tree
+# below it, and its clock pin is a sink of a tap of its own region.
+set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+set gated_registers {}
+foreach iterm $sinks {
+    set gate [$iterm getInst]
+    if {![string match *sdlclkp* [[$gate getMaster] getName]]} continue
+    set registers {}
+    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$sink getInst] ne $gate && [$sink isInputSignal]} { lappend registers $sink }
+    }
+    if {![llength $registers]} continue
+    lassign [mean_centre $registers] centre_x centre_y
+    $gate swapMaster $gate_master
+    place_at $gate $centre_x $centre_y
+    set count [llength $registers]
+    set index 0
+    foreach register $registers {
+        set column [expr {$index % 2 ? 1 : -1}]
+        set row [expr {$index / 2 - $count / 4}]
+        place_at [$register getInst] [expr {$centre_x + 12.0 * $column}] [expr {$centre_y + $row * $row_height / double($dbu)}]
+        incr index
+    }
+    dict set gated_registers $iterm $registers
+}
+puts "cts: [dict size $gated_registers] clock gates drive their registers directly"
+
 set members {}
 foreach iterm $sinks {
     lassign [inst_centre [$iterm getInst]] x y
+    if {[dict exists $gated_registers $iterm]} {
+        set region [expr {$x < $array_west ? "west" : ($x > $array_east ? "east" : "array")}]
+        dict lappend members gated_$region $iterm
+        continue
+    }
     if {[dict exists $group_of $iterm]} {
         set group [dict get $group_of $iterm]
         if {$group in $column_groups} {
@@ -100,8 +159,8 @@ foreach iterm $sinks {
 # stacked along the region's trunk, so that no subtree has to span the
 # region's full height. The east region's bands are smaller, since its
 # taps stand at the far end of the trunk.
-set tap_sinks [dict create west 700 east 350]
-foreach region {west east} {
+set tap_sinks [dict create west 250 east 150 gated_west 125 gated_east 125 gated_array 125]
+foreach region [dict keys $tap_sinks] {
     if {![dict exists $members $region]} continue
     set pins [lsort -real -index 1 [lmap iterm [dict get $members $region] {
         list $iterm [lindex [inst_centre [$iterm getInst]] 1]
@@ -148,15 +207,6 @@ set junctions [list \
     array [list [list $gap_x $channel_y]] \
     east  [list [list $east_region_x $channel_y]]]
 
-set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-
-proc place_at {inst x y} {
-    set xdbu [expr {int(round($x * $::dbu / $::site_width)) * $::site_width}]
-    set ydbu [expr {int(round($y * $::dbu / $::row_height)) * $::row_height}]
-    $inst setLocation $xdbu $ydbu
-    $inst setPlacementStatus PLACED
-}
 
 proc add_buffer {name master x y input} {
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
@@ -224,27 +274,21 @@ proc tap_branch {tap} {
         return array
     }
     set junction_y [lindex [dict get $::junction_at $region] 1]
+    # The row tables and the south of the west region lie beside the first
+    # trunk repeater, so their taps hang on the trunk itself, a branch stage
+    # (0.6 ns) earlier
+    if {$region eq "west" && $mean_y < $junction_y - 200.0} { return west_trunk }
     return ${region}_[expr {$mean_y < $junction_y ? "south" : "north"}]
 }
 proc branch_junction {branch} {
     if {$branch eq "margin_south"} { return pin }
+    if {$branch eq "west_trunk"} { return west }
     if {$branch in {gap_south gap_north gap_north_margin}} { return array }
     regsub {_(south|north)$} $branch "" branch
     return $branch
 }
-proc mean_centre {pins} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $pins {
-        lassign [inst_centre [$iterm getInst]] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
-}
 
-# The trunk ends in the east region, so its taps need no branch. The south
-# margin lies beside the clock pin, so its taps take a branch from the
+# The south margin lies beside the clock pin, so its taps take a branch from the
 # pin's repeater along the margin rather than one down the column gap.
 dict set junction_net pin $first_trunk_net
 dict set junction_at pin [list [expr {$port_x + 20.0}] [lindex $passage_y 0]]
@@ -253,7 +297,7 @@ foreach tap [dict keys $members] {
     set branch [tap_branch $tap]
     if {[dict exists $branch_nets $branch]} continue
     set junction [branch_junction $branch]
-    if {$junction eq "east"} {
+    if {$branch eq "west_trunk"} {
         dict set branch_nets $branch [dict get $junction_net $junction]
         continue
     }
@@ -286,21 +330,85 @@ dict for {tap pins} $members {
 }
 
 # =============================================================================
+# Trunk rule
+# =============================================================================
+
+# Trunk and branch nets are twice the minimum width and spacing on met3 and
+# met4. The trees below the taps keep the default rule, since the tree
+# builder's own rules stopped repair_timing with ODB-0445.
+create_ndr -name clock_trunk \
+    -width   {li1 0.17 met1 0.14 met2 0.14 met3 0.6 met4 0.6 met5 1.6} \
+    -spacing {met3 0.6 met4 0.6}
+foreach net [$block getNets] {
+    if {[regexp {^clk_(trunk|branch)_.*_out$} [$net getName]]} { assign_ndr -ndr clock_trunk -net [$net getName] }
+}
+
+# =============================================================================
 # Trees below the taps
 # =============================================================================
 
-# A gated branch gets a tree only when it is listed. The tree builder cannot
-# find nets with escaped brackets in their names, so these are renamed.
-set tree_nets [lmap net [dict values $tap_nets] {$net getName}]
-set gate_index 0
-foreach inst [$block getInsts] {
-    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
-    set gated [[$inst findITerm GCLK] getNet]
-    $gated rename clk_gated_$gate_index
-    lappend tree_nets clk_gated_$gate_index
-    incr gate_index
+# The fec_clk and pclk pins get a repeater each, so that the tree's root is
+# not driven over the wire from the die edge (0.64 ns of slew at tt in run 21)
+set core_box [$block getCoreArea]
+foreach clock {fec_clk pclk} {
+    set port_net [[$block findBTerm $clock] getNet]
+    set box [lindex [[lindex [[$block findBTerm $clock] getBPins] 0] getBoxes] 0]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0, [$core_box xMin] + 2000), [$core_box xMax] - 10000) / $dbu}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0, [$core_box yMin]), [$core_box yMax] - 2 * $row_height) / $dbu}]
+    set loads [$port_net getITerms]
+    set net [add_buffer clk_${clock}_pin $trunk_master $x $y $port_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend clock_roots [$net getName]
 }
-foreach clock {fec_clk pclk} { lappend tree_nets [[[$block findBTerm $clock] getNet] getName] }
+
+# Below each cell_clk tap, the sinks are cut in halves across their longer
+# side until a part has at most leaf_size sinks within leaf_span, and each
+# part gets a leaf buffer at its middle. The tree builder put three levels
+# of clkbuf_16 below a tap, each 0.5 to 0.6 ns at ss (run 21). With at
+# most 16 sinks within 80 um, a tap drove up to 66 leaves in 1.3 ns.
+set leaf_master sky130_fd_sc_hd__clkbuf_16
+set leaf_size   20
+set leaf_span   120.0
+
+proc leaf_parts {pins} {
+    set xs [lmap entry $pins {lindex $entry 1}]
+    set ys [lmap entry $pins {lindex $entry 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] <= $::leaf_size && $width + $height <= $::leaf_span} { return [list $pins] }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $pins]
+    set half [expr {[llength $sorted] / 2}]
+    concat [leaf_parts [lrange $sorted 0 [expr {$half - 1}]]] [leaf_parts [lrange $sorted $half end]]
+}
+
+set leaves 0
+dict for {tap net} $tap_nets {
+    # Macro clock pins stay on the tap net, since each gets a buffer of its own
+    set pins {}
+    foreach iterm [dict get $members $tap] {
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        lappend pins [list $iterm {*}[inst_centre [$iterm getInst]]]
+    }
+    if {![llength $pins]} continue
+    set part_index 0
+    foreach part [leaf_parts $pins] {
+        set iterms [lmap entry $part {lindex $entry 0}]
+        lassign [mean_centre $iterms] x y
+        set leaf_net [add_buffer clk_leaf_${tap}_$part_index $leaf_master $x $y $net]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        incr part_index
+        incr leaves
+    }
+}
+puts "cts: $leaves leaf buffers"
+
+set tree_nets $clock_roots
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -316,10 +424,10 @@ clock_tree_synthesis \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable \
-    -sink_clustering_size 30 \
-    -sink_clustering_max_diameter 100 \
+    -sink_clustering_size 16 \
+    -sink_clustering_max_diameter 60 \
     -apply_ndr none \
-    -distance_between_buffers 800 \
+    -distance_between_buffers 500 \
     -dont_use_dummy_load
 repair_clock_nets
 
@@ -358,9 +466,14 @@ set ::clock_tree_built 1
 read_sdc [file join $project_root constraints func.sdc]
 estimate_parasitics -placement
 
+# A gated tap is timed at the registers behind its gates
 proc tap_pins {tap} {
     if {![dict exists $::tap_pin_cache $tap]} {
-        set pins [lmap iterm [dict get $::members $tap] {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+        set iterms [dict get $::members $tap]
+        if {[string match gated_* $tap]} {
+            set iterms [concat {*}[lmap iterm $iterms {dict get $::gated_registers $iterm}]]
+        }
+        set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
         dict set ::tap_pin_cache $tap $pins
     }
     dict get $::tap_pin_cache $tap

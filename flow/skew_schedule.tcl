@@ -14,7 +14,7 @@ set other_window    0.80
 set latency_limit   4.00
 
 # Ordinary sinks of each region, reached through the trunk
-set ordinary_target 3.60
+set ordinary_target 3.40
 
 # Delay cells are added ahead of a tap until its mean latency is this close
 # to its target
@@ -26,7 +26,7 @@ set pad_tolerance   0.15
 
 set skew_groups {
     macro_clock {
-        target 3.85
+        target 3.65
         sinks {
             u_bank*.u_sram/clk0
             u_bank*.u_sram/clk1
@@ -44,7 +44,7 @@ set skew_groups {
                 0.25 ns by which it follows the ordinary sinks."
     }
     read_capture {
-        target 3.65
+        target 3.45
         sinks {
             u_bank*.cap_en_q*
             u_bank*.cap_data*
@@ -56,7 +56,7 @@ set skew_groups {
                 full cycle."
     }
     loop {
-        target 3.60
+        target 3.55
         sinks {
             u_reader.loop_*
         }
