@@ -239,6 +239,7 @@ foreach {name points} $junctions {
             set x [expr {$x0 + ($x1 - $x0) * $fraction}]
             set y [expr {$y0 + ($y1 - $y0) * $fraction}]
             set trunk_net [add_buffer clk_trunk_$index $trunk_master $x $y $trunk_net]
+            if {$index == 0} { set first_repeater_at [list $x $y] }
             incr index
             set next [expr {($index + 1) * $trunk_step}]
         }
@@ -275,14 +276,15 @@ proc tap_branch {tap} {
     }
     set junction_y [lindex [dict get $::junction_at $region] 1]
     # The row tables and the south of the west region lie beside the first
-    # trunk repeater, so their taps hang on the trunk itself, a branch stage
-    # (0.6 ns) earlier
-    if {$region eq "west" && $mean_y < $junction_y - 200.0} { return west_trunk }
+    # trunk repeater, so their taps take a branch beside it from the pin's
+    # repeater, 0.6 ns earlier than the west junction. Hung on the trunk
+    # itself, they made every later sink 0.2 ns later.
+    if {$region eq "west" && $mean_y < $junction_y - 200.0} { return west_low }
     return ${region}_[expr {$mean_y < $junction_y ? "south" : "north"}]
 }
 proc branch_junction {branch} {
     if {$branch eq "margin_south"} { return pin }
-    if {$branch eq "west_trunk"} { return west }
+    if {$branch eq "west_low"} { return pin }
     if {$branch in {gap_south gap_north gap_north_margin}} { return array }
     regsub {_(south|north)$} $branch "" branch
     return $branch
@@ -297,11 +299,8 @@ foreach tap [dict keys $members] {
     set branch [tap_branch $tap]
     if {[dict exists $branch_nets $branch]} continue
     set junction [branch_junction $branch]
-    if {$branch eq "west_trunk"} {
-        dict set branch_nets $branch [dict get $junction_net $junction]
-        continue
-    }
     lassign [dict get $junction_at $junction] x y
+    if {$branch eq "west_low"} { lassign $first_repeater_at x y }
     dict set branch_nets $branch [add_buffer clk_branch_$branch $trunk_master $x $y [dict get $junction_net $junction]]
 }
 
@@ -347,8 +346,10 @@ foreach net [$block getNets] {
 # Trees below the taps
 # =============================================================================
 
-# The fec_clk and pclk pins get a repeater each, so that the tree's root is
-# not driven over the wire from the die edge (0.64 ns of slew at tt in run 21)
+# The fec_clk and pclk pins get a repeater each and leaves below it like a
+# cell_clk tap. The tree builder left leaves of ten sinks spread over 1 mm
+# and the root driven over the wire from the die edge (0.52 and 0.64 ns of
+# slew at tt in run 21).
 set core_box [$block getCoreArea]
 foreach clock {fec_clk pclk} {
     set port_net [[$block findBTerm $clock] getNet]
@@ -361,7 +362,8 @@ foreach clock {fec_clk pclk} {
         $iterm disconnect
         $iterm connect $net
     }
-    lappend clock_roots [$net getName]
+    dict set tap_nets $clock $net
+    dict set members $clock $loads
 }
 
 # Below each cell_clk tap, the sinks are cut in halves across their longer
@@ -407,8 +409,8 @@ dict for {tap net} $tap_nets {
     }
 }
 puts "cts: $leaves leaf buffers"
-
-set tree_nets $clock_roots
+dict unset tap_nets fec_clk
+dict unset tap_nets pclk
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -419,17 +421,6 @@ foreach inst [$block getInsts] {
     if {[regexp {^clk_(trunk|branch|tap)_} [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
 
-clock_tree_synthesis \
-    -clk_nets $tree_nets \
-    -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_enable \
-    -sink_clustering_size 16 \
-    -sink_clustering_max_diameter 60 \
-    -apply_ndr none \
-    -distance_between_buffers 500 \
-    -dont_use_dummy_load
-repair_clock_nets
 
 # Each macro clock pin gets a buffer of its own beside the macro, so that its
 # edge is as sharp as a register's
