@@ -444,25 +444,38 @@ level, so it takes the whole limit.
 ===============================
 
 cell_clk enters at the southwest corner. A trunk runs north through the west
-region to the write channel between rows 2 and 3, where the west region's tap
-leaves it, then east along that channel past the column gap to the east
-region. The longest clock path is then about 3.5 mm, against about 4.8 mm for
-a trunk from the array's centre. A repeater stands at the pin and then every
-1,000 um, because a clkbuf_16 stage costs about 0.35 ns at the slow corner
-even with a light load. The trunk reaches the write channel in about 1.9 ns.
+region to the write channel between rows 2 and 3, then east along that
+channel past the column gap to the east region. A clkbuf_16 repeater stands
+at the pin and then every 1,000 um. The trunk and its branches are routed on
+met3 and met4 at twice the minimum width and spacing. The trunk reaches the
+first repeater in about 1.1 ns and the west junction and the column gap in
+about 1.8 ns at the slow corner.
 
-Each region (west, array, east) and each scheduled group has a tap buffer on
-the trunk, and the tree builder builds the subtree below each tap. The macro
-clock and read-capture groups, which span the whole array, have a tap for
-each macro column, and each macro clock pin has a buffer of its own beside
-the macro. A tap that arrives earlier than its target gets delay buffers
-ahead of it. No tap can be made earlier than its subtree allows.
+Branch buffers leave the trunk at its junctions: two for the west region, two
+for the east region, four along the column gap for the array's channels and
+the north margin, one from the pin's repeater along the south margin, and one
+beside the first repeater for the row tables and the south of the west
+region. Each region is cut into bands of about 250 sinks (150 in the east),
+and each band and each scheduled group has a tap buffer on its branch. Below
+a tap, the sinks are split in halves across their longer side until a part
+holds at most 20 sinks within 120 um, and each part gets a clkbuf_16 leaf at
+its middle. Each macro clock pin hangs on its tap through a buffer of its own
+beside the macro.
+
+Each clock gate of the row tables is placed at the middle of its registers,
+which are packed round it, and drives them directly with no tree below. The
+gates of a band share a tap, which is timed at the registers behind the
+gates. fec_clk and pclk each get a repeater at the pin and leaves below it in
+the same way.
+
+A tap that arrives earlier than its target gets delay buffers ahead of it.
+No tap can be made earlier than its branch and leaves allow.
 
 The skew schedule is the file that the clock-tree stage reads
 (flow/skew_schedule.tcl). It gives one target latency at the slow corner for
-each group, with its reason, and the built tree must put every sink of a group
-within 0.25 ns of the target. Every other cell_clk register lies within
-0.8 ns of the others.
+each group, with its reason, and the built tree must put every sink of a
+group within 0.25 ns of the target. Every other cell_clk register lies within
+0.8 ns of the others, and no sink is later than 4.0 ns.
 
 .. table:: Skew groups
 
@@ -472,7 +485,7 @@ within 0.25 ns of the target. Every other cell_clk register lies within
    macro clock pins   ``clk0`` and ``clk1`` of all banks, with     the write and address registers ride
                       each bank's write and read address registers the macro's tap, so port-0 and port-1
                                                                    pins need no hold fix
-   read capture       the capture register of each bank            data leaves after the falling edge,
+   read capture       the capture registers of each bank           data leaves after the falling edge,
                                                                    so the capture must not be earlier
                                                                    than the macro by more than the half
                                                                    cycle's slack
@@ -480,25 +493,28 @@ within 0.25 ns of the target. Every other cell_clk register lies within
                       and stall flops                              helps only the paths into and out of it
    ================== ============================================ =====================================
 
-The targets are late arrivals at the slow corner with the 5% derate. They
-were set from the first built tree, since no placed path gained from an
-offset.
+The targets are late arrivals at the slow corner with the 5% derate, on
+placement parasitics. They were set from the tree of the third builds
+(trial e, described in the run record Clock tree, third builds).
 
 .. table:: Schedule targets
 
    ================== ========= ==============================================
    group              target    basis
    ================== ========= ==============================================
-   macro clock pins   4.25 ns   natural latency of the per-column taps
-   read capture       4.00 ns   level with the ordinary sinks, 0.25 ns before
-                                the macro, inside the half cycle's slack
-   loop               4.25 ns   level with the macro clock pins
-   other sinks        4.00 ns   the west, array and east taps
+   macro clock pins   3.65 ns   the write channel's and north margin's taps,
+                                3.82 ns; the others are padded up to it
+   read capture       3.45 ns   0.2 ns before the macro, level with the
+                                ordinary sinks
+   loop               3.55 ns   natural latency of its tap
+   other sinks        3.40 ns   the west taps (3.27 to 3.47 ns) and the gated
+                                row tables (3.35 to 3.41 ns); the east taps
+                                arrive at 3.62 to 3.86 ns unpadded
    ================== ========= ==============================================
 
-The latest sinks lie above the 4.0 ns insertion limit, so the targets and the
-limit cannot all be met by this tree. The measured figures are in the README
-and in signoff/pending.
+On placement parasitics the latest sink of that build lies at 3.875 ns and
+the sinks outside the groups span 0.666 ns. Extraction adds to this, so the
+margin to the 4.0 ns limit must be confirmed on the routed database.
 
 Hold buffers that the schedule causes count against the budget of 8% of
 standard-cell area.

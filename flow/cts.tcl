@@ -278,7 +278,7 @@ proc tap_branch {tap} {
     # The row tables and the south of the west region lie beside the first
     # trunk repeater, so their taps take a branch beside it from the pin's
     # repeater, 0.6 ns earlier than the west junction. Hung on the trunk
-    # itself, they made every later sink 0.2 ns later.
+    # itself, they made every later sink 0.2 ns later (third builds, trial d).
     if {$region eq "west" && $mean_y < $junction_y - 200.0} { return west_low }
     return ${region}_[expr {$mean_y < $junction_y ? "south" : "north"}]
 }
@@ -333,8 +333,8 @@ dict for {tap pins} $members {
 # =============================================================================
 
 # Trunk and branch nets are twice the minimum width and spacing on met3 and
-# met4. The trees below the taps keep the default rule, since the tree
-# builder's own rules stopped repair_timing with ODB-0445.
+# met4. Tap and leaf nets keep the default rule, since rules on the tree's
+# nets stopped repair_timing with ODB-0445 and global routing with GRT-0183.
 create_ndr -name clock_trunk \
     -width   {li1 0.17 met1 0.14 met2 0.14 met3 0.6 met4 0.6 met5 1.6} \
     -spacing {met3 0.6 met4 0.6}
@@ -370,7 +370,8 @@ foreach clock {fec_clk pclk} {
 # side until a part has at most leaf_size sinks within leaf_span, and each
 # part gets a leaf buffer at its middle. The tree builder put three levels
 # of clkbuf_16 below a tap, each 0.5 to 0.6 ns at ss (run 21). With at
-# most 16 sinks within 80 um, a tap drove up to 66 leaves in 1.3 ns.
+# most 16 sinks within 80 um, a tap drove up to 66 leaves in 1.3 ns (third
+# builds, trial b).
 set leaf_master sky130_fd_sc_hd__clkbuf_16
 set leaf_size   20
 set leaf_span   120.0

@@ -3,17 +3,21 @@
 # Clock latency targets for the cell_clk tree
 # =============================================================================
 
-# Targets are late arrivals at the slow corner with the 5% derate, set from
-# the tree of run 16: about 1.8 ns of trunk to the column gap, 1.2 ns to
-# the west junction, and 1.2 to 1.6 ns below each tap. A tap that arrives
-# early is padded up to its target; none can be made earlier.
+# Targets are late arrivals at the slow corner with the 5% derate, on
+# placement parasitics, set from the tree of the third builds (trial e):
+# about 1.1 ns to the first trunk repeater, 1.8 ns to the west junction and
+# the column gap, and 1.0 to 1.5 ns from a branch through tap and leaf. A
+# tap that arrives early is padded up to its target; none can be made
+# earlier.
 
 set skew_clock      cell_clk
 set skew_window     0.25
 set other_window    0.80
 set latency_limit   4.00
 
-# Ordinary sinks of each region, reached through the trunk
+# Ordinary sinks. The west taps arrive at 3.27 to 3.47 ns and the gated
+# row tables at 3.35 to 3.41 ns; the east taps, at the end of the trunk,
+# reach 3.62 to 3.86 ns unpadded.
 set ordinary_target 3.40
 
 # Delay cells are added ahead of a tap until its mean latency is this close
@@ -37,11 +41,10 @@ set skew_groups {
             u_bank*.rd_addr_q*
         }
         reason "The port registers share the macro's taps, so the port-0 and
-                port-1 pins need no hold buffers. The north margin's taps,
-                at the end of the longest branch, reach 4.06 to 4.19 ns and
-                set the group; the other channels' taps are padded up to it.
-                The write and read address paths into the group gain the
-                0.25 ns by which it follows the ordinary sinks."
+                port-1 pins need no hold buffers. The taps of the write
+                channel and the north margin, at the ends of the longest
+                branches, reach 3.82 ns and set the group; the others are
+                padded up to 3.6 to 3.7 ns."
     }
     read_capture {
         target 3.45
@@ -50,10 +53,9 @@ set skew_groups {
             u_bank*.cap_data*
         }
         reason "Read data leaves after the falling edge, so the capture must not
-                be earlier than the macro by more than the half cycle's slack,
-                2.3 ns at placement. It stands 0.2 ns before the macro, level
-                with the ordinary sinks, so the capture-to-mux path keeps its
-                full cycle."
+                be earlier than the macro by more than the half cycle's slack.
+                It stands 0.2 ns before the macro, level with the ordinary
+                sinks, so the capture-to-mux path keeps its full cycle."
     }
     loop {
         target 3.55
@@ -61,7 +63,8 @@ set skew_groups {
             u_reader.loop_*
         }
         reason "The arbitration loop closes on itself, so skew within it buys
-                nothing, and it stays at the ordinary latency."
+                nothing. Its tap on the west branch arrives at 3.55 ns
+                unpadded, level with the ordinary sinks."
     }
 }
 
