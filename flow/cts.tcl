@@ -333,8 +333,8 @@ dict for {tap pins} $members {
 # =============================================================================
 
 # Trunk and branch nets are twice the minimum width and spacing on met3 and
-# met4. Tap and leaf nets keep the default rule, since rules on the tree's
-# nets stopped repair_timing with ODB-0445 and global routing with GRT-0183.
+# met4. Tap and leaf nets keep the default rule, since rules on a tree's
+# nets can stop repair_timing (ODB-0445) and global routing (GRT-0183).
 create_ndr -name clock_trunk \
     -width   {li1 0.17 met1 0.14 met2 0.14 met3 0.6 met4 0.6 met5 1.6} \
     -spacing {met3 0.6 met4 0.6}
