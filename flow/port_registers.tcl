@@ -91,13 +91,13 @@ proc row_at {x y} {
     return "NULL"
 }
 
-proc free_x {row x width} {
+proc free_x {row x width reach} {
     global taken site_width
     set box [$row getBBox]
     set y [$box yMin]
     set x [expr {[$box xMin] + round(double($x - [$box xMin]) / $site_width) * $site_width}]
     set sites [expr {($width + $site_width - 1) / $site_width}]
-    for {set step 0} {$step < 400} {incr step} {
+    for {set step 0} {$step <= $reach} {incr step} {
         foreach candidate [list [expr {$x + $step * $site_width}] [expr {$x - $step * $site_width}]] {
             if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} continue
             set first [expr {$candidate / $site_width}]
@@ -114,7 +114,21 @@ proc free_x {row x width} {
     return ""
 }
 
+# A register stands over its pin, so a row is searched sideways by at most
+# half a register before the next row out is tried. The registers are wider
+# than the pin pitch (sedfxtp_1 13.8 um against 12.2 um on dout1), and
+# searched sideways without a limit they drifted 1.5 um per bit along the
+# row, 38 um at dout1[31] of each bank in run 21.
 proc place_in_front {inst macro_box side x y} {
+    global site_width
+    set width [[$inst getMaster] getWidth]
+    set near [expr {($width / $site_width + 1) / 2}]
+    if {[try_in_front $inst $macro_box $side $x $y $near]} { return 1 }
+    if {[try_in_front $inst $macro_box $side $x $y 400]} { return 1 }
+    error "port_registers: no room in front of the macro for [$inst getName]"
+}
+
+proc try_in_front {inst macro_box side x y reach} {
     global macro_halo dbu row_pitch
     set halo [expr {round($macro_halo * $dbu)}]
     set width [[$inst getMaster] getWidth]
@@ -132,14 +146,14 @@ proc place_in_front {inst macro_box side x y} {
         if {$side eq "north" && [$box yMin] < [$macro_box yMax] + $halo} { set row [row_at $want_x [expr {$row_y + $row_pitch}]] }
         if {$side eq "south" && [$box yMax] > [$macro_box yMin] - $halo} { set row [row_at $want_x [expr {$row_y - $row_pitch}]] }
         if {$row eq "NULL"} continue
-        set placed_x [free_x $row $want_x $width]
+        set placed_x [free_x $row $want_x $width $reach]
         if {$placed_x eq ""} continue
         $inst setOrient [$row getOrient]
         $inst setLocation $placed_x [[$row getBBox] yMin]
         $inst setPlacementStatus FIRM
         return 1
     }
-    error "port_registers: no room in front of the macro for [$inst getName]"
+    return 0
 }
 
 set placed 0
