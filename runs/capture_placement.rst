@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. capture_placement.rst
-.. SRAM read capture registers and the load on dout1
+.. Port registers at the macro pins, and channel-net slew
 .. ===========================================================================
 
-==========================================
-Read capture registers at the macro pins
-==========================================
+==============================================
+Port registers at the macro pins, channel nets
+==============================================
 
 Each ``dout1`` pin of a bank drives only its capture register
 (``u_bankN.cap_data``), and the macro's view allows 27.56 fF on it. Sign-off
@@ -47,8 +47,7 @@ boundary, in a tile that holds the obstructions' bottom, and are not
 blocked. Each such net has either to overflow there (banks 0 and 4) or to
 run along the edge to the macro's corner (banks 2 and 6). The edge row
 also carries other nets that way: the channel net ``cap_data[120]`` of
-run 21 takes the same path and reads 2.24 ns at sign-off (see the record
-on channel nets).
+run 21 takes the same path and reads 2.24 ns at sign-off (below).
 
 A second, smaller cause is in ``flow/port_registers.tcl``. The registers
 (``sedfxtp_1``, 13.8 um) are wider than the pin pitch (12.2 um on
@@ -111,10 +110,69 @@ to 31, whose registers had drifted most along the row. The global router's
 macros, but OpenROAD reports the origin and then routes exactly as without
 it (same wirelength and vias).
 
+Channel nets
+============
+
+Sign-off of run 21 found 2,364 pins over the 0.75 ns slew limit at ss, the
+worst at a junction buffer's input:
+
+.. code-block:: none
+
+   channel_buf_234/A          0.750000    2.243543   -1.493543 (VIOLATED)
+   u_bank3.cap_data[24]$_DFFE_PP_/Q   (driver, sedfxtp_2)
+
+Its net runs from bank 3's capture register in the channel below bank 3 to
+the junction at the column gap, 240 um away, but is routed over 1,528 um:
+west to the west column, down to bank 2's top edge and east along the
+blocked tile row above it. Two causes add up. The routes detour at the
+macros' top edges as above. And the channel nets are repaired at placement
+with no margin, although their routed slew reads more than the placement
+estimate: over all 1,505 junction inputs of run 21, the extracted slew is
+1.24 times the placement estimate at the median and 1.82 times at the 95th
+percentile. The 113 inputs over 0.75 ns after routing had 0.24 to 0.70 ns
+(median 0.60) at placement. Global routing repairs slew again, but then
+legalizes and routes the whole block again, and the new routes are not
+repaired: ``channel_buf_234/A`` read 2.02 ns at the end of run 21's global
+routing stage.
+
+``flow/place.tcl`` now repairs the nets into and out of the junction
+buffers once more after the general repair, with a 45% slew margin
+(0.41 ns, the limit over 1.82) and a 20% capacitance margin, with every
+other net held by ``set_dont_touch``. In this session's placement it found
+638 slew violations on the 2,406 channel nets, resized 511 cells and
+inserted 153 buffers.
+
+The junction inputs were read at placement and on the global-routing
+estimate (30 congestion iterations, the flow's layer settings, ideal
+clocks) for run 21's placed database and for this session's, which has
+both changes.
+
+.. table:: Junction inputs (channel_buf_*/A) and port pins, placed databases
+
+   ============================================== ========== ==========
+   figure                                         run 21     changed
+   ============================================== ========== ==========
+   junction inputs over 0.41 ns, placement        465        17
+   junction inputs over 0.75 ns, global routes    89         17
+   worst junction input, global routes (ns)       2.73       0.87
+   write-port pins over 0.75 ns, global routes    109        45
+   all pins over 0.75 ns, global routes           2,028      1,742
+   ``dout1`` pins over 27.56 fF, global routes    40         41
+   cell_clk setup slack, placement (ns)           -0.051     -0.200
+   cell_clk setup slack, global routes (ns)       -1.023     -1.608
+   design area (um2)                              2,863,392  2,867,432
+   ============================================== ========== ==========
+
+The ``dout1`` loads do not move with the registers alone, because the
+tile fault stands until the macros move. Setup on the global-routing
+estimate is 0.59 ns worse in the changed placement. Its worst path was not
+read in this session, so whether the junction repair, the stacked port
+registers or a different global placement causes it is open.
+
 Not checked
 ===========
 
 The changed placement was not carried through clock tree, routing and
-sign-off in this session, so the ``dout1`` load after detailed routing is
-not measured. The 0.5 um move was tried on a copy of one database only,
+sign-off in this session, so the ``dout1`` load and the slew after
+detailed routing are not measured, nor is the setup loss explained. The 0.5 um move was tried on a copy of one database only,
 without a new floorplan, power grid or legal placement.

@@ -63,10 +63,10 @@ enables, and no placement fix is proposed for it.
 Class 2 shares the first 16 stages of class 1, the decode of the write
 strobe. Within it, ``_39420_`` (``a21oi_4``) drives 151 fF of wire to a wire
 buffer with a 1.63 ns transition (1.41 ns of delay), and sign-off lists that
-pin among its slew violations. The decode is placed correctly, the gate is
-too weak for the routed wire. It is repaired by the slew margin on routed
-wires (see the record of the channel nets), and what remains goes with the
-RTL change of class 1.
+pin among its slew violations. That net is not a channel net, so the slew
+margin that placement now gives the channel nets does not reach it. Fix:
+a slew margin in the repair after the last global route, or the RTL change
+of class 1 if it removes the decode.
 
 Class 3 reads a schedule entry by the demapper's fetch index. The path leaves
 ``u_demapper.fetch[1]`` at (264, 1474) um, passes 11 buffers (5.2 ns) on its
@@ -94,7 +94,8 @@ larger setup margin at placement is needed as well.
 Class 5 is the reader's address adder (20 stages of ``nand2`` and ``xor2``)
 followed by two junction buffers: ``channel_buf_177`` (``buf_6``) drives 21
 loads over 311 fF at 0.96 ns and the next junction takes 1.06 ns. These are
-the channel nets of the record on channel nets, and are fixed there.
+the nets of the record of the port registers and channel nets, which
+repairs them with a slew margin at placement.
 
 Class 6 crosses the macro array three times. The reader's loop logic is at
 x 500 to 930 um, but 7 gates of its cone (``_43601_`` to ``_43632_``) were
@@ -108,8 +109,8 @@ the registers that they drive, so that the FIFO's count crosses once.
 Class 7 is the writer's merge: bank 3's read data goes from its capture
 register in the channel below bank 3 to the north margin and back
 (wire buffers at y 1934 um), then through the west column and the column
-gap to bank 4. The detour is the routing fault of the record on channel
-nets.
+gap to bank 4. The detour is the routing fault at the macros' top edges found
+in the record of the port registers and channel nets.
 
 Class 8 is within 41 ps and needs no change of its own.
 
