@@ -165,9 +165,12 @@ both changes.
 
 The ``dout1`` loads do not move with the registers alone, because the
 tile fault stands until the macros move. Setup on the global-routing
-estimate is 0.59 ns worse in the changed placement. Its worst path was not
-read in this session, so whether the junction repair, the stacked port
-registers or a different global placement causes it is open.
+estimate is 0.59 ns worse in the changed placement. At placement its worst
+endpoint is ``u_bank7.rd_addr_q[7]`` (-0.200 ns), the reader's read address
+to the east column (class 5 of the record of setup classes), a path of two
+junctions that the channel repair may have lengthened. The worst path on
+the global-routing estimate was not read, so the cause of the loss is
+open.
 
 Not checked
 ===========
