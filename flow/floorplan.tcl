@@ -95,9 +95,13 @@ if {$core_x1 - $east_x - $macro_width - $macro_halo < $min_outer_margin || $west
 # The global router's tiles are 15 met2 pitches. A tile that holds a macro
 # edge and little channel has almost no capacity, yet must take the pins on
 # that edge. Each top edge is set just above a tile boundary, which puts the
-# bottom edge 1.7 um below one, and the channels are widened to suit.
+# bottom edge 1.2 um below one, and the channels are widened to suit. At
+# 0.8 um above the boundary the macro's obstruction still reached 0.18 um
+# into the tile of its top-edge pins, which then had no vertical capacity
+# out: run 21's 42 dout1 overflows lay in that tile row
+# (runs/capture_placement.rst).
 set tile [expr {15 * [[[ord::get_db_tech] findLayer met2] getPitch] / double($dbu)}]
-set top_offset 0.8
+set top_offset 1.3
 set bottom_offset [expr {fmod($top_offset - $macro_height + 1000 * $tile, $tile)}]
 set channel [expr {$channel_width + fmod($bottom_offset - $top_offset - $channel_width + 1000 * $tile, $tile)}]
 set array_height [expr {4 * $macro_height + 3 * $channel}]

@@ -39,26 +39,6 @@ source [file join [file dirname [info script]] channel_buffers.tcl]
 estimate_parasitics -placement
 repair_design
 
-# Channel nets
-# The nets into and out of the junction buffers run along a channel or an
-# open column. Run 21's routed slew on them read 1.24 times the placement
-# estimate at the median and 1.82 times at the 95th percentile, so they
-# are repaired again to 45% under the limit. Every other net is held, so
-# that the margin does not spread over the whole block.
-set channel_nets {}
-foreach net [get_nets -of_objects [get_pins -quiet {channel_buf_*/A channel_buf_*/X}]] {
-    dict set channel_nets $net 1
-}
-set held_nets {}
-foreach net [get_nets *] {
-    if {![dict exists $channel_nets $net]} { lappend held_nets $net }
-}
-set_dont_touch $held_nets
-estimate_parasitics -placement
-repair_design -slew_margin 45 -cap_margin 20
-unset_dont_touch $held_nets
-puts "place: [dict size $channel_nets] channel nets repaired with a 45% slew margin"
-
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement

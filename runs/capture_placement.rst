@@ -179,3 +179,13 @@ The changed placement was not carried through clock tree, routing and
 sign-off in this session, so the ``dout1`` load and the slew after
 detailed routing are not measured, nor is the setup loss explained. The 0.5 um move was tried on a copy of one database only,
 without a new floorplan, power grid or legal placement.
+
+Taken into the flow
+===================
+
+The port-register placement and the 0.5 um move of the macros
+(``top_offset`` 1.3 in the floorplan) went into the flow for run 22. The
+channel repair with its 45% margin did not: its ratio of 1.24 at the
+median was measured against the platform's nominal wire model, which the
+flow no longer uses (runs/rc_calibration.rst), and its 0.59 ns of setup
+loss is unexplained. The ECO stage repairs slew on the extracted routes.
