@@ -32,11 +32,21 @@ report_check_types -max_slew -max_capacitance -violators
 # Repair
 # =============================================================================
 
-# Masters and places before repair, so that the nets of every cell that
-# repair adds, resizes or moves can be found afterwards
+# Masters, places and connections before repair. Pin swaps and clones
+# change connections without moving a cell, and the nets on both sides of
+# such a change must be routed again.
+proc cell_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [[$iterm getMTerm] getName] [$net getName] }
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set before [$inst getName] [cell_state $inst]
 }
 
 global_route -start_incremental
@@ -74,99 +84,108 @@ global_connect
 # Reroute the changed nets
 # =============================================================================
 
-# Signal nets of the instances whose outline comes within margin of one of
-# the given instances, from a grid of bins over every instance's outline
-proc signal_nets {insts} {
+set moved {}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [cell_state $inst]
+    if {[dict exists $before $name]} {
+        set was [dict get $before $name]
+        if {$was eq $now} continue
+        foreach {pin net_name} [lindex $was 3] {
+            set net [$block findNet $net_name]
+            if {$net ne "NULL"} { dict set changed $net_name $net }
+        }
+    }
+    lappend moved $inst
+    foreach {pin net_name} [lindex $now 3] { dict set changed $net_name [$block findNet $net_name] }
+}
+
+# Routed nets on a met1 pin that a gcell line crosses (RESET_B of the
+# dfrtp and sdfrtp registers, 3.7 um long). The router's workers are cut on
+# gcell lines, and where a kept route leaves such a pin along the pin
+# itself, the worker beyond the line holds a piece of the pin without an
+# access point and stops with DRT-1231 (run 21: shadow[868] at x = 531.3,
+# ring_base_q[71] at x = 821.1). These nets are routed again in full.
+proc nets_on_cut_pins {block} {
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set x0 [lindex $xs 0]
+    set y0 [lindex $ys 0]
+    set step_x [expr {double([lindex $xs 1] - $x0)}]
+    set step_y [expr {double([lindex $ys 1] - $y0)}]
+
+    set met1_pins {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                foreach mpin [$mterm getMPins] {
+                    foreach box [$mpin getGeometry] {
+                        set layer [$box getTechLayer]
+                        if {$layer ne "NULL" && [$layer getName] eq "met1"} { dict set met1_pins [$master getName] [$mterm getName] 1 }
+                    }
+                }
+            }
+        }
+    }
+
     set nets {}
-    foreach inst $insts {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $met1_pins $master]} continue
+        foreach pin [dict keys [dict get $met1_pins $master]] {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+            foreach geometry [[$inst findITerm $pin] getGeometries] {
+                lassign $geometry layer rect
+                if {[$layer getName] ne "met1"} continue
+                set cut_x [expr {floor(([$rect xMin] - $x0) / $step_x) != floor(([$rect xMax] - $x0) / $step_x)}]
+                set cut_y [expr {floor(([$rect yMin] - $y0) / $step_y) != floor(([$rect yMax] - $y0) / $step_y)}]
+                if {$cut_x || $cut_y} { dict set nets [$net getName] $net }
+            }
         }
     }
     return $nets
 }
 
-proc neighbours {block insts margin} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set bin [expr {20 * $dbu}]
-    set grid {}
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-            for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
-                dict lappend grid $bx,$by $inst
-            }
-        }
-    }
-    set reach [expr {round($margin * $dbu)}]
-    set found {}
-    foreach inst $insts {
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - $reach}]; set x1 [expr {[$box xMax] + $reach}]
-        set y0 [expr {[$box yMin] - $reach}]; set y1 [expr {[$box yMax] + $reach}]
-        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-                if {![dict exists $grid $bx,$by]} continue
-                foreach other [dict get $grid $bx,$by] {
-                    set ob [$other getBBox]
-                    if {[$ob xMax] < $x0 || [$ob xMin] > $x1 || [$ob yMax] < $y0 || [$ob yMin] > $y1} continue
-                    dict set found [$other getName] $other
-                }
-            }
-        }
-    }
-    return [dict values $found]
+set cut_pins [nets_on_cut_pins $block]
+dict for {name net} $cut_pins {
+    if {![dict exists $changed $name]} { dict set changed $name $net }
 }
 
-proc destroy_wires {nets} {
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    lappend moved $inst
-}
-set changed [signal_nets $moved]
 set added [expr {[llength [$block getInsts]] - [dict size $before]}]
-destroy_wires $changed
-puts "eco: [dict size $changed] nets to route again, $added cells added"
+puts "eco: [dict size $changed] nets to route again ([dict size $cut_pins] on cut met1 pins), $added cells added, [llength $moved] cells changed"
 
 global_route -end_incremental -congestion_report_file [file join $build_dir 8_eco_congestion.rpt]
 
-# The router can stop on a pin that has lost its access point (DRT-1231,
-# run 21: RESET_B pins of two unchanged registers beside new cells). The
-# wires of every net on the cells around such a pin are then taken up, and
-# the router runs again; those nets keep their guides from global routing.
-set route_arguments [list \
+# The router takes every net with a guide as its own: with guides on all
+# nets, its first pass rerouted the whole block (run 21: 274,836 wires in
+# track assignment, 68,181 markers) and then needed access points on pins
+# of untouched nets (DRT-1231). Guides are kept only on the nets without
+# wires, so that the routed nets stay as they are.
+set kept 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+        $net clearGuides
+    } else {
+        incr kept
+    }
+}
+puts "eco: guides kept on $kept nets"
+save_stage 8_eco_placed
+
+detailed_route \
     -output_drc [file join $build_dir 8_eco_drc.rpt] \
     -or_seed 1 \
     -droute_end_iter 30 \
-    -verbose 1]
-save_stage 8_eco_placed
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_arguments} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
-    set blocked {}
-    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
-        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
-        if {$inst ne "NULL"} { lappend blocked $inst }
-    }
-    if {$attempt >= 3 || ![llength $blocked]} { error "eco: detailed routing stopped: $message" }
-    set around [signal_nets [neighbours $block $blocked 5.0]]
-    destroy_wires $around
-    puts "eco: [llength $blocked] pins without access, [dict size $around] nets around them to route again (attempt [expr {$attempt + 1}])"
-}
+    -verbose 1
 
 check_antennas -report_file $antenna_report
 if {![design_is_routed]} { error "eco: unrouted nets remain" }
