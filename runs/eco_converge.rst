@@ -1,0 +1,145 @@
+.. ===========================================================================
+.. eco_converge.rst
+.. ECO reroute on run 21's routed database
+.. ===========================================================================
+
+===================================
+ECO reroute on run 21's databases
+===================================
+
+The ECO stage repairs timing on the routed database of run 21
+(``8_detail_route.odb``) with the slow SPEF of that database as its
+parasitics, and then routes again what the repair changed. In run 21 the
+repair itself was sound (setup from -1.742 to -0.080 ns), but the reroute
+did not converge and the stage was taken out of the chain to sign-off. This
+record gives the two causes, the changes to ``flow/eco.tcl`` and the figures
+of the new run on the same databases (commit 3c1a65a, 4 threads, build
+folder of its own).
+
+1. Why the first pass had 68,181 markers
+=========================================
+
+The routed database carries a route guide on every routed net (46,621 of
+46,629 nets), and ``global_route -end_incremental`` keeps them. The
+detailed router takes every net with a guide as a net to route: in run 21
+track assignment handled 274,836 vertical wires, against 277,473 in the full
+detailed route of the same block, and the first pass ended at 5.63 m of wire
+(5.67 m in the full route). The ECO was therefore a full reroute of the
+block from a poorer start, which is why its marker counts stayed near those
+of a first routing (55,175 at the full route's first pass). The block held
+no fill (fill goes in at the final stage, and only the 45,312 tap cells are
+placed before it), and the wires of unchanged nets were not destroyed.
+
+The fix keeps guides only on nets that have no wires left when the router
+starts (``clearGuides`` on the others). Track assignment then handled 33,935
+vertical wires.
+
+2. Why RESET_B lost its access point
+====================================
+
+The three pins named by DRT-1231 in run 21 belong to ``sdfrtp`` registers
+whose row neighbours did not change in the ECO: ``shadow[868]`` has only a
+tap cell 2.8 um away, and ``ring_base_q[71]`` and ``shadow[648]`` keep the
+same neighbours at the same places (the ECO's legalized database against the
+routed one). None of their nets were touched either. A trial on the
+unchanged routed database, with 288 random nets stripped and all other
+guides cleared, stopped on the same pin:
+
+.. code-block:: none
+
+   [ERROR DRT-1231] Pin u_schedule.shadow\[868\]$_DFFE_PN0P_/RESET_B does not have access point
+
+It did so too with ``-no_pin_access`` (the access points stored in the
+database), so the pin-access step is not the cause. The cause is the pin and
+the route on it. RESET_B of ``sdfrtp`` has three ports, two on li1 and one
+met1 bar 3.73 um long, and the reset nets run from register to register
+along the met1 track through that bar. The detailed router's workers are
+cut on gcell lines (6.9 um), and each failing bar has a gcell line across
+it where the kept route leaves along the bar:
+
+.. table:: Failing pins and the gcell line across them
+
+   ========================= ======================= ===============
+   pin                       met1 bar x (um)         gcell line x
+   ========================= ======================= ===============
+   shadow[868] RESET_B       527.625 to 531.355      531.3
+   ring_base_q[71] RESET_B   817.425 to 821.155      821.1
+   shadow[648] RESET_B       879.525 to 883.255      883.2
+   ========================= ======================= ===============
+
+Every access point of these pins lies on one side of the line, so the worker
+on the other side holds a piece of the pin with the route on it and no
+access point. A full routing never meets this, since no route exists before
+it starts. The retry in run 21 took up other nets around the pin, which
+moved the question to another worker and another register.
+
+The fix finds, before routing, each routed net on a met1 signal pin that a
+gcell line crosses, and routes it again in full. In run 21's database these
+are 369 nets (mostly reset tree nets); the routing below met no DRT-1231.
+
+3. Other changes
+================
+
+Cells whose master, place or pin connections changed are now compared
+against their state before repair, so that pin swaps (89 in this run) and
+clones (6) count: the nets on both sides of such a change are routed again.
+The retry loop is gone. ``flow/extract.tcl`` takes the database from
+``EXTRACT_STAGE`` (default ``8_detail_route``), so the ECO's result can be
+extracted. Final still reads ``8_detail_route``, since the reroute has not
+reached zero markers (section 5).
+
+4. Figures
+==========
+
+The repair is the same as in run 21. The reroute is compared below.
+
+.. table:: Run 21's ECO and this run, on the same databases
+
+   ================================ ===================== =====================
+   item                             run 21                this run
+   ================================ ===================== =====================
+   cells resized by setup repair    708                   708
+   buffers from repair_design       107                   107
+   cells added (with 785 diodes)    899                   899
+   nets routed again                2,985 (whole block)   4,441
+   nets on cut met1 pins            -                     369
+   track assignment, vertical       274,836               33,935
+   markers, pass 1                  68,181                56,621
+   markers, pass 2                  38,981                17,095
+   markers, pass 3                  DRT-1231, retry       14,724
+   markers, pass 4                  -                     5,731
+   markers, passes 5 to 10          -                     3,718, 3,039, 2,620,
+                                                          2,486, 2,317, 2,270
+   ================================ ===================== =====================
+
+The stage's times at 4 threads were about 4 minutes for repair,
+legalization and diodes, 2.6 minutes for pin access, 10.8 minutes for the
+first pass, and 3 to 8 minutes for each later pass. Run 21's full detailed
+route, at 8 threads, went from 55,175 markers to 1,386 by its fifth pass and
+to 0 by its 23rd.
+
+5. Open
+=======
+
+The reroute no longer stops, but it converges slowly: 2,270 markers after
+ten passes, falling by 2 to 7% a pass. The run was still going at the time
+of this record, so its final count, its DRC report and the timing of the
+result at the extracted ss and ff corners were not measured. The ECO stage
+therefore stays out of the chain to sign-off. The following is not yet
+known:
+
+* Which markers remain. A check of the legalized database found only three
+  kept routes on met1 pins of changed cells, and no kept via on them, so the
+  ECO's cells barely touch the kept wires. The likely cause is that a kept
+  net without a guide is not taken up and routed again in its own right, so
+  the 4,441 nets must fit around the kept wires where the repair was
+  densest. Guides on the kept nets near the changed cells, with their wires
+  left in place, would let the router move them, at the price of a larger
+  first pass. That was not tried.
+* Why the first pass still reports 56,621 markers while it routes only
+  4,441 nets. Its workers still cover the whole die, and it was not
+  measured which of those markers involve kept routes.
+* Whether all 369 nets on cut met1 pins must be routed again. Only the
+  three pins above were seen to fail. The rule takes every routed net on a
+  met1 pin that a gcell line crosses in x or y, which is safe but wider
+  than the failures.
