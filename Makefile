@@ -140,10 +140,9 @@ $(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/detail_route.sum $(BUILD_DIR)/7_globa
 # Timing repair on the extracted parasitics of the routed database: each
 # corner's extraction runs in a session of its own, since the database that
 # it reads loses the router's patches. The final stage does not read it:
-# in run 21 its reroute of 2,985 nets did not converge (68,181 markers at
-# the first pass, 51,556 at the fifth, after a DRT-1231 retry), so the chain
-# to sign-off goes from detailed routing to final, and this target is run
-# on its own.
+# on run 21's databases its reroute of 4,441 nets stood at 2,270 markers
+# after ten passes (runs/eco_converge.rst), so the chain to sign-off goes
+# from detailed routing to final, and this target is run on its own.
 eco: $(BUILD_DIR)/8_eco.odb
 $(BUILD_DIR)/8_eco.odb: $(STAMPS)/eco.sum $(BUILD_DIR)/8_detail_route.odb
 	@mkdir -p $(BUILD_DIR)/logs

@@ -54,6 +54,12 @@ set max_fanout         24
 set setup_margin       0.05
 set hold_margin        0.05
 
+# Global routing
+# The fitted wire model still read cell_clk setup 0.34 ns better than
+# extraction on run 21's global routes (runs/rc_calibration.rst), so
+# repair there aims above zero
+set route_setup_margin 0.20
+
 # =============================================================================
 # Views
 # =============================================================================
