@@ -8,7 +8,8 @@
 # the gap blocked, the placer still put the writer's stage registers and
 # part of the reader east of the array, so their paths crossed it twice
 # (run 15). Each unit is fenced to the region that the floorplan gives it;
-# cells of no unit follow the cells that they connect to. The place stage
+# cells of no unit follow the registers that they drive, or else the cells
+# that they connect to. The place stage
 # removes the fences, so that repair and the clock tree are not bound.
 
 set block [ord::get_db_block]
@@ -63,8 +64,42 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Cells of no unit first follow the registers that they drive, through up
+# to ten levels of logic. The banks' port registers count as west, since the
+# writer and reader feed them. Voting by every net neighbour put parts of
+# the writer's data path east of the array (run 22: a path to a bank's
+# write-data register crossed the array five times at placement).
+proc driven_side {inst side} {
+    set votes [dict create west 0 east 0]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach other [$net getITerms] {
+            if {![$other isInputSignal]} continue
+            set load [$other getInst]
+            if {[dict exists $side $load]} {
+                dict incr votes [dict get $side $load]
+            } elseif {[string match u_bank* [$load getName]]} {
+                dict incr votes west
+            }
+        }
+    }
+    if {[dict get $votes west] == [dict get $votes east]} { return "" }
+    return [expr {[dict get $votes west] > [dict get $votes east] ? "west" : "east"}]
+}
+
+for {set round 0} {$round < 10} {incr round} {
+    foreach inst $open {
+        if {[dict exists $side $inst]} continue
+        set found [driven_side $inst $side]
+        if {$found ne ""} { dict set side $inst $found }
+    }
+}
+
 for {set round 0} {$round < 3} {incr round} {
     foreach inst $open {
+        if {[dict exists $side $inst]} continue
         set votes [dict create west 0 east 0]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
