@@ -257,7 +257,7 @@ $(HANDOFF)/molfetta_tdi.gds: $(BUILD_DIR)/9_final.gds
 NETLIST    ?= $(BUILD_DIR)/9_final.v
 FINAL_SPEF ?= $(BUILD_DIR)/handoff/molfetta_tdi_slow.spef
 
-.PHONY: signoff signoff-run own-checks scan-shift reset-xprop check-clock check-hold
+.PHONY: signoff signoff-run own-checks scan-shift reset-xprop check-clock check-hold check-schedule
 
 # Run with make -k, so that every check runs whatever fails before it
 signoff: signoff-run views-handoff own-checks
@@ -266,7 +266,7 @@ signoff: check-timing-model
 signoff-run: $(BUILD_DIR)/9_final.gds
 	signoff run $(SIGNOFF_CONFIG)
 
-own-checks: check scan-shift reset-xprop check-clock check-hold
+own-checks: check scan-shift reset-xprop check-clock check-hold check-schedule
 
 scan-shift: $(BUILD_DIR)/9_final.odb
 	python3 scripts/scan_shift.py $(NETLIST)
@@ -279,6 +279,10 @@ check-clock: $(BUILD_DIR)/9_final.odb $(FINAL_SPEF)
 
 check-hold: $(BUILD_DIR)/9_final.odb
 	CHECK_ODB=$< openroad -no_init -exit scripts/check_hold_area.tcl
+
+# Slack of the skew groups' paths, with and without their offsets
+check-schedule: $(BUILD_DIR)/9_final.odb $(FINAL_SPEF)
+	CHECK_ODB=$< CHECK_SPEF=$(FINAL_SPEF) THREADS=$(THREADS) openroad -no_init -exit -threads $(THREADS) scripts/schedule_paths.tcl
 
 check-timing-model: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/molfetta_tdi_$(corner).lib $(HANDOFF)/molfetta_tdi_$(corner)_early.lib)
 	@mkdir -p $(BUILD_DIR)/logs
