@@ -30,6 +30,39 @@ proc read_spef_clean {file} {
     if {[llength $warnings]} {
         error "read_spef gave [llength $warnings] warnings, the first: [lindex $warnings 0]"
     }
+
+    # A SPEF cut between two nets is read without a word, so every driver
+    # with a load must be annotated. Tie cells and drivers without loads
+    # (the macros' dout0, unused input ports) have no SPEF net.
+    utl::redirectStringBegin
+    report_parasitic_annotation -report_unannotated
+    set report [utl::redirectStringEnd]
+    set missing {}
+    foreach line [split $report \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} continue
+        if {[string first / $name] < 0} {
+            set port [[ord::get_db_block] findBTerm $name]
+            if {$port eq "NULL"} { lappend missing $name; continue }
+            if {[$port getNet] eq "NULL"} continue
+            set loads 0
+            foreach iterm [[$port getNet] getITerms] {
+                if {[$iterm isInputSignal]} { incr loads }
+            }
+        } else {
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} { lappend missing $name; continue }
+            if {[string match *__conb_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "" || $net eq "NULL"} continue
+            set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+            incr loads [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
+        }
+        if {$loads} { lappend missing $name }
+    }
+    if {[llength $missing]} {
+        error "[llength $missing] loaded drivers without parasitics, e.g. [lindex $missing 0]"
+    }
 }
 
 proc load {} {
