@@ -456,7 +456,8 @@ cell_clk enters at the southwest corner. A trunk runs north through the west
 region to the write channel between rows 2 and 3, then east along that
 channel past the column gap to the east region. A clkbuf_16 repeater stands
 at the pin and then every 1,000 um. The trunk and its branches are routed on
-met3 and met4 at twice the minimum width and spacing. The trunk reaches the
+met3 and met4 at the default width and spacing (a rule of twice both made
+global routing restart once for each of its nets, run 23). The trunk reaches the
 first repeater in about 1.1 ns and the west junction and the column gap in
 about 1.8 ns at the slow corner.
 

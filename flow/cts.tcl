@@ -332,15 +332,11 @@ dict for {tap pins} $members {
 # Trunk rule
 # =============================================================================
 
-# Trunk and branch nets are twice the minimum width and spacing on met3 and
-# met4. Tap and leaf nets keep the default rule, since rules on a tree's
-# nets can stop repair_timing (ODB-0445) and global routing (GRT-0183).
-create_ndr -name clock_trunk \
-    -width   {li1 0.17 met1 0.14 met2 0.14 met3 0.6 met4 0.6 met5 1.6} \
-    -spacing {met3 0.6 met4 0.6}
-foreach net [$block getNets] {
-    if {[regexp {^clk_(trunk|branch)_.*_out$} [$net getName]]} { assign_ndr -ndr clock_trunk -net [$net getName] }
-}
+# The trunk and branch nets keep the default rule. With twice the width and
+# spacing on them, and on the pad nets that insert_buffer copied the rule
+# to (52 nets in all), global routing of runs 22 and 23 met overflow after
+# its 30 iterations and then dropped the rule from one net at a time
+# (GRT-0273), each time with 30 iterations more, about 15 minutes a net.
 
 # =============================================================================
 # Trees below the taps
