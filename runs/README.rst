@@ -17,6 +17,7 @@ records say what differed. Overflow marked ** was measured with the clock
 nets left out of global routing. TNS marked *** is all path groups
 together, the flow's scan_en and reset recovery paths included. Hold
 marked **** is sign-off's worst, in shift mode at ss; func meets hold.
+A trial on an earlier run's databases carries that run's number.
 
 .. table:: Runs
 
@@ -56,4 +57,13 @@ marked **** is sign-off's worst, in shift mode at ss; func meets hold.
    21   b7e9eec    detail route -                -            -            -         0     -             route_fourth.rst
    21   f45cc8c    ECO          -0.080           -0.1         -            -         -     -             route_fourth.rst
    21   675a312    sign-off     -1.742           -1,081       +0.007       -         0     -             route_fourth.rst
+   21   1234af8    GRT trial    -1.400           -            -           -         -     -             rc_calibration.rst
+   21   0a2cd2e    CTS trial    +0.050           -            +0.052      -         -     -             clock_tree_third.rst
+   21   38c1ee6    GRT trial    -1.608           -            -           -         -     2,867,432*    capture_placement.rst
+   21   3c1a65a    ECO trial    -                -            -           -         2,270 -             eco_converge.rst
+   22   4bb939a    place        -1.925           -1,701.58    +0.122      -         -     2,880,982*    regions_fanout.rst
+   22   4bb939a    global route stopped         -            -           -         -     -             release_first.rst
+   22   7d27a5d    place trial  -0.141           -2.44        +0.123      -         -     2,893,584*    regions_fanout.rst
+   23   9bd9339    clock tree   -0.202           -            +0.056      -         -     -             release_first.rst
+   23   9bd9339    global route stopped         -            -           -         -     -             release_first.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================
