@@ -472,8 +472,8 @@ holds at most 20 sinks within 120 um, and each part gets a clkbuf_16 leaf at
 its middle. Each macro clock pin hangs on its tap through a buffer of its own
 beside the macro.
 
-Each clock gate of the row tables is placed at the middle of its registers,
-which are packed round it, and drives them directly with no tree below. The
+Each clock gate of the row tables is placed at the middle of its registers
+and drives them directly with no tree below. The
 gates of a band share a tap, which is timed at the registers behind the
 gates. fec_clk and pclk each get a repeater at the pin and leaves below it in
 the same way.

@@ -102,10 +102,12 @@ proc place_at {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-# The placer spreads a gate's registers by bit, up to 800 um apart (run 21),
-# so each gate is moved to the middle of its registers and they are packed
-# round it in two columns. The gate then drives them directly, with no tree
-# below it, and its clock pin is a sink of a tap of its own region.
+# Each gate is moved to the middle of its registers and drives them
+# directly, with no tree below it, and its clock pin is a sink of a tap of
+# its own region. The registers stay where the placer put them: packed
+# round their gates in run 24, they stretched the row tables' data nets
+# (placed wire up by 0.58 m at this stage) and global routing overflowed
+# 2,797 times, mostly in the row tables' part of the west region.
 set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
 set gated_registers {}
 foreach iterm $sinks {
@@ -119,14 +121,6 @@ foreach iterm $sinks {
     lassign [mean_centre $registers] centre_x centre_y
     $gate swapMaster $gate_master
     place_at $gate $centre_x $centre_y
-    set count [llength $registers]
-    set index 0
-    foreach register $registers {
-        set column [expr {$index % 2 ? 1 : -1}]
-        set row [expr {$index / 2 - $count / 4}]
-        place_at [$register getInst] [expr {$centre_x + 12.0 * $column}] [expr {$centre_y + $row * $row_height / double($dbu)}]
-        incr index
-    }
     dict set gated_registers $iterm $registers
 }
 puts "cts: [dict size $gated_registers] clock gates drive their registers directly"
