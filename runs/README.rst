@@ -66,4 +66,6 @@ A trial on an earlier run's databases carries that run's number.
    22   7d27a5d    place trial  -0.141           -2.44        +0.123      -         -     2,893,584*    regions_fanout.rst
    23   9bd9339    clock tree   -0.202           -            +0.056      -         -     -             release_first.rst
    23   9bd9339    global route stopped         -            -           -         -     -             release_first.rst
+   24   68acec2    clock tree   -0.202           -            +0.056      -         -     -             release_first.rst
+   24   68acec2    global route -10.798          -            -0.067      2,797     -     -             release_first.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================

@@ -57,3 +57,25 @@ Run 22 had done the same three times by then (``clk_branch_west_low_out``,
 schedule's pad nets, and each round took about 15 minutes, so both runs
 were stopped. The trunk and branches now keep the default rule
 (flow/cts.tcl); they stay on met3 and met4.
+
+4. Run 24
+=========
+
+Without the trunk rule, global routing ended its 30 iterations, but with
+2,797 overflows (run 21: 161) and 9.23 m of wire, against 6.68 m in a trial
+of the same placement flow with run 21's tree:
+
+.. code-block:: none
+
+   Total          2587260       1059497           40.95%             8 /  8 / 2797
+   [INFO GRT-0018] Total wirelength: 9230999 um
+   routed: cell_clk slow setup slack -10.798
+
+The clock-tree stage had raised the legalized placement's wire from
+4,761,594 um to 5,340,749 um, where the earlier tree raised it by about
+0.23 m. The new tree packs each gate's eleven registers round the gate in
+two columns, and the row tables then lie in the southwest of the west
+region, where 2,299 of the congestion report's 2,452 entries lie
+(250 um bins, x below 1,000 um and y below 750 um). The packing moved 2,684
+registers away from their data nets' other pins. The run was stopped, and
+the gates now keep their registers where the placer put them.
