@@ -143,3 +143,137 @@ known:
   three pins above were seen to fail. The rule takes every routed net on a
   met1 pin that a gcell line crosses in x or y, which is safe but wider
   than the failures.
+
+6. Second attempt: which markers remain, and a full reroute
+===========================================================
+
+The second attempt started from the legalized ECO database of the run
+above (``8_eco_placed.odb``, the same repair and the same 4,441 nets), in
+a build folder of its own at 3 threads. Routed again as before, it gave
+the same counts (56,621 markers after the first pass, 17,095 after the
+second), so the DRC report of the second pass shows what the earlier run
+could not. Its 12,932 markers were classified by the nets they name:
+
+.. table:: Markers of the second pass, by the nets they name
+
+   ============================================= ========
+   nets named                                    markers
+   ============================================= ========
+   a changed net and a kept signal net           9,154
+   a changed net and VDD or VSS                  872
+   changed nets only                             2,699
+   a changed net and a cell                      140
+   a kept net and a cell                         67
+   two kept nets                                 0
+   ============================================= ========
+
+No marker lies between two kept nets, so the kept wires stay where they
+are and act as obstacles. Every marker names a changed net, and 30% of
+them lie in a 200 um square at x = 400 to 600 um, y = 1,300 to 1,500 um,
+where the repair was densest. The changed nets therefore do not fit
+around the kept wires there, and the router does not move the kept nets
+to make room. The first pass's count is likely high for the same reason
+(no report is written for it), and its time (29.6 CPU minutes, against
+42.5 for the full route's first pass) suggests that its cost follows the
+area of the die rather than the number of nets. The report lists
+fewer markers than the log counts (12,932 against 17,095); that was not
+explained.
+
+The fix routes every signal net again: all signal wires and guides are
+taken up after the repair and the legalization, the block is routed
+globally with the layer adjustments of the global-routing stage, antennas
+are repaired on those routes as in that stage (593 nets, 2,457 diodes in
+five rounds), and the whole block is detailed-routed. The run used
+``8_eco_placed.odb`` of the earlier run, with a trial script. That script
+was written after the commit of release 1.0 and is not in the repository,
+whose ``flow/eco.tcl`` still routes only the changed nets, as in section
+4. Its steps, in the order above, are: odb::dbWire_destroy and the guides
+removed on every signal net, global_route with the stage's layer
+adjustments and 30 congestion iterations, repair_antennas -iterations 5
+-ratio_margin 30, and detailed_route with -droute_end_iter 30.
+
+.. table:: Markers per pass, full reroute of the ECO database against run 21's route
+
+   ========== ============================== ==============================
+   passes     run 21, full route (8 thr.)    ECO, full reroute (3 thr.)
+   ========== ============================== ==============================
+   1 to 5     55,175  32,034  29,564         56,293  31,697  29,723
+              5,407  1,386                   5,146  1,379
+   6 to 10    815  295  246  234  165        611  412  241  162  125
+   11 to 15   20  3  3  1  1                 106  64  21  20  20
+   16 to 20   1  1  1  1  1                  20  2  2  2  1
+   21 to 28   1  0                           1 (to the end)
+   ========== ============================== ==============================
+
+The reroute took 99.7 minutes at 3 threads (259 CPU minutes), 13.6 of them
+for the first pass. It ended with one marker at the same dense spot:
+
+.. code-block:: none
+
+   violation type: Short
+           srcs: net:_03468_ net:u_schedule.shadow\[306\]
+           bbox = (490.8900, 1303.3200) - (491.2100, 1303.4600) on Layer met1
+
+The result was extracted with ``flow/extract.tcl`` (``EXTRACT_STAGE`` =
+8_eco) and timed one corner a session, with the functional constraints
+read as sign-off reads them (scan_en and test_mode held at 0). Run 21's
+routed database was timed the same way from its own SPEF.
+
+.. table:: Timing of run 21's route and of the ECO's full reroute
+
+   ======================================== ============ ============
+   item                                     run 21       ECO
+   ======================================== ============ ============
+   cell_clk setup, ss (ns)                  -1.742       -1.344
+   fec_clk setup, ss (ns)                   0.115        0.104
+   pclk setup, ss (ns)                      6.453        6.901
+   setup TNS, ss (ns)                       -1,081.3     -110.1
+   failing setup endpoints, ss              1,162        651
+   cell_clk hold, ff (ns)                   0.007        0.057
+   fec_clk hold, ff (ns)                    0.146        0.117
+   pclk hold, ff (ns)                       0.075        0.074
+   slew violations, ss                      2,396        1,726
+   worst slew slack, ss (ns)                -1.494       -2.870
+   slew violations, ff                      5            119
+   worst slew slack, ff (ns)                -0.181       -0.702
+   capacitance violations, ss / ff          28 / 23      39 / 25
+   nets over the antenna ratio              133          92
+   ======================================== ============ ============
+
+The repair had predicted -0.080 ns for cell_clk on the old wires. The
+reroute keeps most of its TNS but not its worst slack. The worst cell_clk
+path ends at ``u_bank2.rd_addr_q[0]`` DE through ``wire5519``, a clkbuf_1
+that repair added for a short wire. Routed again, its net carries 0.143
+pF, with a slew of 2.62 ns and a delay of 2.04 ns. The worst slew is on
+the net of ``wire5599``, which now carries 16 of the new diodes and 0.20
+pF against a limit of 0.08. The repair sizes and buffers for the wires it
+sees, and a new global route with new diodes gives other loads.
+
+7. Open
+=======
+
+* The full reroute stopped at one marker. Two patches on its result were
+  tried, each routing again a few nets with all other wires kept and
+  without guides. The 68 nets within 6 um of the marker, with the 414
+  other nets on cut met1 pins, gave 8,013, 1,394 and 1,015 markers in the
+  first three passes and were stopped for time. The 68 nets alone stopped
+  at once on a pin far from the marker:
+
+  .. code-block:: none
+
+     [ERROR DRT-1231] Pin u_bank0.rd_en_q$_DFF_PN0_/RESET_B does not have access point
+
+  A patch that keeps the other wires thus meets both faults of the first
+  attempt again (slow convergence and DRT-1231),
+  and the last marker is still open.
+* The timing after the reroute does not keep the repair's worst slack, and
+  the worst slew is worse than before the ECO. A round of repair on the
+  new extraction, or a repair that buffers only where the route is known,
+  was not tried. The ECO stage therefore stays out of the chain to
+  sign-off, and final still reads ``8_detail_route``.
+* Smaller changes (sizing only, fewer diodes, padding around new cells)
+  and guides on kept nets near the changed cells were not tried. The
+  classification above says that any reroute that keeps the wires of
+  unchanged nets must let the router move those near the dense spot.
+* The diode round before the reroute is now likely redundant, since its
+  wires are taken up. It was kept because the measured run had it.
