@@ -509,22 +509,69 @@ placement parasitics. They were set from the tree of the third builds
 
 .. table:: Schedule targets
 
-   ================== ========= ==============================================
-   group              target    basis
-   ================== ========= ==============================================
-   macro clock pins   3.65 ns   the write channel's and north margin's taps,
-                                3.82 ns; the others are padded up to it
-   read capture       3.45 ns   0.2 ns before the macro, level with the
-                                ordinary sinks
-   loop               3.55 ns   natural latency of its tap
-   other sinks        3.40 ns   the west taps (3.27 to 3.47 ns) and the gated
-                                row tables (3.35 to 3.41 ns); the east taps
-                                arrive at 3.62 to 3.86 ns unpadded
-   ================== ========= ==============================================
+   ================== ========= ======================== ==============================================
+   group              target    measured, run 25         basis
+   ================== ========= ======================== ==============================================
+   macro clock pins   3.65 ns   3.446 to 3.848 ns        the write channel's and north margin's taps;
+                                                         the others are padded up to it
+   read capture       3.45 ns   3.473 to 3.568 ns        level with the ordinary sinks, 0.2 ns before
+                                                         the macro
+   loop               3.55 ns   3.466 to 3.522 ns        natural latency of its tap
+   other sinks        3.40 ns   3.072 to 4.241 ns        the west taps; the east taps and the gated row
+                                                         tables arrive later unpadded
+   ================== ========= ======================== ==============================================
 
-On placement parasitics the latest sink of that build lies at 3.875 ns and
-the sinks outside the groups span 0.666 ns. Extraction adds to this, so the
-margin to the 4.0 ns limit must be confirmed on the routed database.
+The measured ranges are from the clock-tree check on run 25's routed
+database with its slow-corner SPEF (the kit's maximum rules). Every group
+lies within 0.25 ns of its target. The latest sink, a FIFO register of the
+east region at 4.241 ns, and the spread of the other sinks (1.168 ns) miss
+the 4.0 ns and 0.8 ns limits.
+
+The offset of a group is its target less the ordinary target. The tables
+below give, for each group, the worst setup and hold slack of each class of
+paths at its sinks at ss on run 25's extracted parasitics, with the built
+tree and with the group's offset taken out (capture and launch at the group
+both moved earlier by the offset). They are written by
+scripts/schedule_paths.tcl (``make check-schedule``).
+
+.. table:: Macro clock group, offset +0.25 ns (run 25, ns)
+
+   ============================================ ======= ========= ======= =========
+   path class                                   setup   without   hold    without
+   ============================================ ======= ========= ======= =========
+   address and write registers into the macro   9.384   9.384     0.518   0.518
+   macro to read capture, half cycle            2.660   2.910     6.147   5.897
+   reader and writer into the port registers    -0.967  -1.217    0.767   1.017
+   loop to read address                         1.212   0.962     4.181   4.431
+   capture to write data (merge)                -0.261  -0.511    4.191   4.441
+   ============================================ ======= ========= ======= =========
+
+.. table:: Read capture group, offset +0.05 ns (run 25, ns)
+
+   ============================================ ======= ========= ======= =========
+   path class                                   setup   without   hold    without
+   ============================================ ======= ========= ======= =========
+   macro to read capture, half cycle            2.660   2.610     6.147   6.197
+   capture to mux                               3.384   3.434     2.321   2.271
+   capture to write data (merge)                -0.261  -0.211    4.191   4.141
+   ============================================ ======= ========= ======= =========
+
+.. table:: Loop group, offset +0.15 ns (run 25, ns)
+
+   ============================================ ======= ========= ======= =========
+   path class                                   setup   without   hold    without
+   ============================================ ======= ========= ======= =========
+   arbitration loop                             0.933   0.933     0.989   0.989
+   into the loop                                0.164   0.014     1.191   1.341
+   out of the loop                              0.521   0.671     1.429   1.279
+   loop to read address                         1.212   1.362     4.181   4.031
+   ============================================ ======= ========= ======= =========
+
+The macro clock's offset buys the read addresses from the loop 0.25 ns and
+costs the paths from the reader and writer into the port registers and the
+merge from the capture registers as much. Those two classes fail with or
+without it, so the offset stays until they are fixed at their cause (the
+setup classes of run 21, classes 5 and 7).
 
 Hold buffers that the schedule causes count against the budget of 8% of
 standard-cell area.

@@ -68,4 +68,8 @@ A trial on an earlier run's databases carries that run's number.
    23   9bd9339    global route stopped         -            -           -         -     -             release_first.rst
    24   68acec2    clock tree   -0.202           -            +0.056      -         -     -             release_first.rst
    24   68acec2    global route -10.798          -            -0.067      2,797     -     -             release_first.rst
+   25   c2849e3    place        -0.141           -2.44        +0.123      -         -     2,893,584*    release_first.rst
+   25   c2849e3    clock tree   -0.042           -195.56 ***  +0.056      -         -     2,926,387*    release_first.rst
+   25   c2849e3    global route -0.994           -191.06 ***  +0.047      6         -     2,955,445*    release_first.rst
+   25   c2849e3    detail route -                -            -           -         0     -             release_first.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================

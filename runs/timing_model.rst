@@ -156,3 +156,21 @@ netlist, the slow SPEF and the kit's Liberty files only, without a warning:
 The shift figures differ by 14 ps, which was not traced. The functional SDC
 written by ``make views-handoff`` in this run is byte for byte the one of
 run 21.
+
+6. Release run
+==============
+
+Run 25, from the commit of release 1.0, built the models in
+``make -k -j2 signoff`` and checked them there. The margins that the views
+stage folded into the arcs, and the check's result, were:
+
+.. code-block:: none
+
+   views: slow model margined, largest setup 1.216 ns, hold 0.266 ns, late 0.427 ns, early 0.427 ns
+   views: fast model margined, largest setup 0.447 ns, hold 0.100 ns, late 0.151 ns, early 0.151 ns
+   views: typical model margined, largest setup 0.676 ns, hold 0.147 ns, late 0.232 ns, early 0.232 ns
+   check_timing_model: slow model bounds flat timing within 10 ps at all 659 figures
+   check_timing_model: fast model bounds flat timing within 10 ps at all 659 figures
+   check_timing_model: typical model bounds flat timing within 10 ps at all 659 figures
+
+The hand-off SDC was not read alone again in run 25.
