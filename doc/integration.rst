@@ -42,13 +42,14 @@ The corners are slow (ss, 100 C, 1.60 V), typical (tt, 25 C, 1.80 V) and
 fast (ff, -40 C, 1.95 V). Each SPEF is extracted with the kit's OpenRCX rules
 for its corner (maximum, nominal and minimum). The SDC files are written by
 OpenSTA from the project's constraints with every value resolved, and they
-source nothing. Their port delays refer to the mean clock arrival at the
-port registers through ``-reference_pin`` on register clock pins of the
-netlist, so they apply to the netlist and not to the timing model.
+source nothing. Their port delays refer to the mean clock arrival over
+each clock's registers through ``-reference_pin`` on the register clock pin
+nearest that mean, so they apply to the netlist and not to the timing model.
 
-Every figure in this datasheet is from run 21, the last full sign-off run.
-The RTL has changed in the schedule since then (specification, section 9),
-and the figures will be replaced by those of the release run.
+The figures in this datasheet are from run 25, the release run (release
+1.0), which built the block and ran sign-off from a clean copy of the
+repository. A figure that run 25 did not produce is given from run 21 and
+names that run.
 
 2. Outline and pins
 ===================
@@ -93,17 +94,24 @@ phase relation. Their figures are given below.
 .. table:: Clocks
 
    ========== ============ ============= ================== ============================================
-   clock      period       frequency     setup uncertainty  mean latency at the port registers (run 21)
+   clock      period       frequency     setup uncertainty  mean register latency (run 25)
    ========== ============ ============= ================== ============================================
-   cell_clk   12.152 ns    82.29 MHz     0.365 ns           3.713 ns (ss), 2.107 ns (tt), 1.394 ns (ff)
-   fec_clk    10.416 ns    96.0 MHz      0.313 ns           2.118 ns (ss), 1.179 ns (tt), 0.745 ns (ff)
-   pclk       20.0 ns      50.0 MHz      0.600 ns           0.937 ns (ss), 0.533 ns (tt), 0.359 ns (ff)
+   cell_clk   12.152 ns    82.29 MHz     0.365 ns           3.333 ns (ss), 1.874 ns (tt), 1.233 ns (ff)
+   fec_clk    10.416 ns    96.0 MHz      0.313 ns           1.068 ns (ss), 0.602 ns (tt), 0.403 ns (ff)
+   pclk       20.0 ns      50.0 MHz      0.600 ns           1.205 ns (ss), 0.666 ns (tt), 0.440 ns (ff)
    ========== ============ ============= ================== ============================================
 
 Hold uncertainty is 0.05 ns on every clock. In scan shift one tester clock
 of 40 ns is applied to all three clock pins. The clock ports are undriven
 in the timing model, so the chip's own clock buffering is timed at the
 chip.
+
+Inside the block, cell_clk runs from the repeater at its pin along a
+scripted trunk with branches, taps and leaf buffers. The trunk and its
+branches are routed on met3 and met4 at the default width and spacing. Each
+clock gate of the row tables drives its registers directly, with no tree
+below it, and the registers stay where the placer put them. fec_clk and
+pclk each have a repeater at the pin and leaves below it.
 
 Every path between clock domains goes through one of the crossings below.
 Each is bounded by a maximum delay of one receiving period, with clock
@@ -198,9 +206,10 @@ mode ``out_block_start`` stays low.
 
 The pipes that a frame's cells belong to are set by the schedule that
 software commits before the frame. A frame that starts with no commit
-pending keeps the previous schedule and sets STATUS.NO_COMMIT. Software
-that commits too late for a frame start can withdraw the commit by writing
-COMMIT with bit 1 set, and then commit the next frame's schedule.
+pending keeps the previous schedule and sets STATUS.NO_COMMIT. Writing
+COMMIT with bit 1 set cancels a pending commit. Software that commits too
+late for a frame start can therefore cancel the commit, write the next
+frame's schedule and commit again.
 
 A convolutional branch delivers cells only once it is primed, after Dr of
 its own visits since the pipe started (Dr is the branch's delay, section
@@ -249,7 +258,7 @@ own ``scan_in`` and ``scan_out`` bits. Scan shift needs ``scan_en`` and
 reset pin around its synchronizer, so the tester drives the resets directly.
 In functional mode both must be tied or driven to 0.
 
-.. table:: Scan chains (run 21)
+.. table:: Scan chains (run 25)
 
    ======== ========== ======
    chain    domain     flops
@@ -260,34 +269,35 @@ In functional mode both must be tied or driven to 0.
    ======== ========== ======
 
 Shift through all eight chains of the final netlist was simulated without a
-mismatch (run 21, scan-shift). The shift constraints are in
+mismatch (run 25, scan-shift). The shift constraints are in
 ``molfetta_tdi_shift.sdc``.
 
 7. Power
 ========
 
 The supply is a single 1.8 V domain on ``VDD`` and ``VSS``, fed only from the
-met5 straps. The figures below are from sign-off of run 21, at tt with the
+met5 straps. The figures below are from sign-off of run 25, at tt with the
 switching activity of the testbench's workload.
 
-.. table:: Power (run 21, tt, workload activity)
+.. table:: Power (run 25, tt, workload activity)
 
    ======================= ==========
    part                    power
    ======================= ==========
-   total                   121.1 mW
-   SRAM macros             60.6 mW
-   clock network           21.0 mW
-   registers               26.1 mW
-   combinational logic     13.4 mW
+   total                   125.4 mW
+   SRAM macros             60.5 mW
+   clock network           24.2 mW
+   registers               26.0 mW
+   combinational logic     14.7 mW
    leakage                 0.14 mW
    ======================= ==========
 
-The static drop inside the block is 0.038 % of the supply (0.68 mV, at
-``u_bank4.u_sram`` on ``VDD``) against the limit of 3 % on each rail. It is
-measured with ideal supplies at the block's met5 pins. A drop in the chip's
-grid adds to it, so the chip's budget must leave the block its share of the
-3 % at the met5 straps.
+The static drop inside the block in run 25 is 0.038 % of the supply
+(0.68 mV, at ``u_bank7.u_sram`` on ``VDD`` and at ``u_bank5.u_sram`` on
+``VSS``) against the limit of 3 % on each rail. It is measured with ideal
+supplies at the block's met5 pins. A drop in the chip's grid adds to it, so
+the chip's budget must leave the block its share of the 3 % at the met5
+straps.
 
 8. Timing model
 ===============
@@ -330,56 +340,69 @@ have no load in the netlist.
 
 The check of the model (``make check-timing-model``, part of ``make
 signoff``) fails when any figure of a model is optimistic against flat timing
-by more than 10 ps. In run 21 every figure of the three models was 5 ps
-pessimistic after the margins, and up to 1.50 ns optimistic before them
-(run record "Timing model against flat timing", section 3). The model's port timing at the slow corner is
+by more than 10 ps. In run 25 all 659 figures of each of the three models
+were 5 ps pessimistic after the margins, and up to 1.21 ns optimistic before
+them (run record "Timing model against flat timing", section 6). The
+largest margins that the hand-off flow added are given below.
+
+.. table:: Largest margins added to the models (run 25, ns)
+
+   ======== ====== ===== ============ ============
+   model    setup  hold  output late  output early
+   ======== ====== ===== ============ ============
+   slow     1.216  0.266 0.427        0.427
+   typical  0.676  0.147 0.232        0.232
+   fast     0.447  0.100 0.151        0.151
+   ======== ====== ===== ============ ============
+
+The model's port timing at the slow corner is
 given below, for the worst bit of each port and either edge. Setup and hold
 are times before and after a rising edge at the clock pin, and the outputs
 are delays from that edge into 15 fF. The test ports are timed in
 functional mode, against the clock of their chain.
 
-.. table:: Model port timing (run 21, slow, ns)
+.. table:: Model port timing (run 25, slow, ns)
 
    =================== ========= ====== ====== ============ ============
    port                clock     setup  hold   output late  output early
    =================== ========= ====== ====== ============ ============
-   ``in_valid``        cell_clk  0.345  2.386  -            -
-   ``in_i``            cell_clk  -1.408 2.801  -            -
-   ``in_q``            cell_clk  -1.515 2.789  -            -
-   ``in_csi``          cell_clk  -1.642 2.815  -            -
-   ``in_sym_start``    cell_clk  -1.398 2.763  -            -
-   ``in_frame_start``  cell_clk  -1.496 2.742  -            -
-   ``in_ready``        cell_clk  -      -      4.757        4.281
-   ``out_valid``       fec_clk   -      -      2.504        2.233
-   ``out_pipe``        fec_clk   -      -      2.776        2.499
-   ``out_i``           fec_clk   -      -      2.862        2.043
-   ``out_q``           fec_clk   -      -      2.666        1.991
-   ``out_block_start`` fec_clk   -      -      2.560        2.301
-   ``out_ready``       fec_clk   4.675  -0.016 -            -
-   ``psel``            pclk      3.728  -0.312 -            -
-   ``penable``         pclk      3.118  -0.123 -            -
-   ``pwrite``          pclk      0.645  -0.074 -            -
-   ``paddr``           pclk      0.648  -0.027 -            -
-   ``pwdata``          pclk      0.631  0.083  -            -
-   ``pstrb``           pclk      0.647  -0.052 -            -
-   ``prdata``          pclk      -      -      2.611        1.738
-   ``pready``          pclk      -      -      2.274        2.031
-   ``pslverr``         pclk      -      -      2.109        1.885
-   ``irq``             pclk      -      -      2.024        1.805
-   ``cell_rst_n``      cell_clk  -      2.542  -            -
-   ``cell_rst_n``      pclk      3.366  -      -            -
-   ``fec_rst_n``       fec_clk   2.070  0.408  -            -
-   ``presetn``         pclk      1.271  0.110  -            -
-   ``scan_in``         cell_clk  -1.262 2.690  -            -
-   ``scan_in``         fec_clk   2.348  -1.682 -            -
-   ``scan_in``         pclk      1.045  -0.537 -            -
-   ``scan_out``        cell_clk  -      -      9.560        6.559
-   ``scan_out``        fec_clk   -      -      4.966        4.125
-   ``scan_out``        pclk      -      -      5.638        4.469
+   ``in_valid``        cell_clk  0.195  2.018  -            -
+   ``in_i``            cell_clk  0.033  1.523  -            -
+   ``in_q``            cell_clk  0.012  1.568  -            -
+   ``in_csi``          cell_clk  -0.192 1.681  -            -
+   ``in_sym_start``    cell_clk  0.011  1.496  -            -
+   ``in_frame_start``  cell_clk  -0.111 1.539  -            -
+   ``in_ready``        cell_clk  -      -      4.829        4.318
+   ``out_valid``       fec_clk   -      -      2.701        2.370
+   ``out_pipe``        fec_clk   -      -      2.614        2.283
+   ``out_i``           fec_clk   -      -      2.715        2.164
+   ``out_q``           fec_clk   -      -      2.646        2.167
+   ``out_block_start`` fec_clk   -      -      2.594        2.246
+   ``out_ready``       fec_clk   4.150  -0.146 -            -
+   ``psel``            pclk      2.978  0.152  -            -
+   ``penable``         pclk      2.417  0.302  -            -
+   ``pwrite``          pclk      0.121  0.510  -            -
+   ``paddr``           pclk      0.187  0.533  -            -
+   ``pwdata``          pclk      0.185  0.570  -            -
+   ``pstrb``           pclk      0.193  0.502  -            -
+   ``prdata``          pclk      -      -      2.856        2.070
+   ``pready``          pclk      -      -      2.636        2.374
+   ``pslverr``         pclk      -      -      2.616        2.330
+   ``irq``             pclk      -      -      2.708        2.323
+   ``cell_rst_n``      cell_clk  -      2.240  -            -
+   ``cell_rst_n``      pclk      3.155  -      -            -
+   ``fec_rst_n``       fec_clk   1.283  0.320  -            -
+   ``presetn``         pclk      1.455  0.387  -            -
+   ``scan_in``         cell_clk  -1.100 2.733  -            -
+   ``scan_in``         fec_clk   2.157  -1.493 -            -
+   ``scan_in``         pclk      0.553  0.160  -            -
+   ``scan_out``        cell_clk  -      -      8.871        6.314
+   ``scan_out``        fec_clk   -      -      5.570        4.487
+   ``scan_out``        pclk      -      -      6.027        5.217
    =================== ========= ====== ====== ============ ============
 
-No path from a port passes through an SRAM, so no figure of the model rests
-on the SRAM's typical-only view.
+No path from a port passes through an SRAM in run 25, so no figure of the
+model rests on the SRAM's typical-only view.
 
 9. Not checked
 ==============
@@ -390,15 +413,38 @@ The following was not checked for this hand-off:
   and at other loads than 15 fF (its margins were measured at these);
 * the model with a real driver at a clock pin. The figures assume an ideal
   edge at the pin. With ``sky130_fd_sc_hd__buf_4`` at ``fec_clk``, as
-  sign-off drives it, the latency inside is about 1 ns longer at ss, so
-  the chip's clock must reach each pin with a sharp edge;
+  sign-off drives it, the latency inside was about 1 ns longer at ss (run
+  21, not measured again in run 25), so the chip's clock must reach each
+  pin with a sharp edge;
 * the shift mode, which has no model;
 * pin access to the abstract from a chip-level router;
 * a chip-level drop added to the block's own;
 * the block at any corner other than the three above, and the SRAM at any
   corner other than typical.
 
-The block itself is not signed off in run 21. Setup at ss misses by 1.742 ns
-on internal register-file paths, and slew, capacitance, clock skew and
-antenna checks are open (README, section Status). The worst setup paths are internal
-to the block and do not appear in the model's port arcs.
+The block is not signed off. Sign-off of run 25 ends in FAIL, with 24
+checks passed, and its misses are listed below. Every hold check meets in
+both modes at all three corners (worst 0.025 ns at ff), and DRC, LVS and
+routing pass.
+
+.. table:: Sign-off misses (run 25)
+
+   =========== ======= ==================================================================
+   check       status  miss
+   =========== ======= ==================================================================
+   slack       open    setup at ss in func -0.967 ns, 51 of 20,722 endpoints, 4.56 ns in
+                       all (worst ``u_regs.split[1]`` to ``u_bank4.rd_addr_q[6]``)
+   electrical  open    slew over 0.75 ns on 3,092 pins at ss, 367 at tt and 2 at ff
+                       (worst ``channel_buf_294/A``, 2.23 ns at ss), in both modes
+   electrical  open    capacitance over the limit on 4 pins at ss, 2 at tt and 2 at ff
+                       (worst ``u_bank2.u_sram/dout1[12]``, 192.2 fF against 27.56 fF)
+   clocks      open    clock-pin slew 931.39 ps at tt against 150 ps, 2,684 of 8,884
+                       pins, in both modes (worst a ``u_row_table1`` entry register)
+   antenna     open    124 nets over the antenna ratio (worst ``_03521_`` on met3,
+                       1022.11 against 400)
+   record      fail    a pending row of the run table no longer fails and must be
+                       removed
+   =========== ======= ==================================================================
+
+The setup misses are internal to the block and do not appear in the model's
+port arcs.
