@@ -62,10 +62,10 @@ A trial on an earlier run's databases carries that run's number.
    21   38c1ee6    GRT trial    -1.608           -            -           -         -     2,867,432*    capture_placement.rst
    21   3c1a65a    ECO trial    -                -            -           -         2,270 -             eco_converge.rst
    22   4bb939a    place        -1.925           -1,701.58    +0.122      -         -     2,880,982*    regions_fanout.rst
-   22   4bb939a    global route stopped         -            -           -         -     -             release_first.rst
+   22   4bb939a    global route stopped          -            -           -         -     -             release_first.rst
    22   7d27a5d    place trial  -0.141           -2.44        +0.123      -         -     2,893,584*    regions_fanout.rst
    23   9bd9339    clock tree   -0.202           -            +0.056      -         -     -             release_first.rst
-   23   9bd9339    global route stopped         -            -           -         -     -             release_first.rst
+   23   9bd9339    global route stopped          -            -           -         -     -             release_first.rst
    24   68acec2    clock tree   -0.202           -            +0.056      -         -     -             release_first.rst
    24   68acec2    global route -10.798          -            -0.067      2,797     -     -             release_first.rst
    25   c2849e3    place        -0.141           -2.44        +0.123      -         -     2,893,584*    release_first.rst
