@@ -108,8 +108,48 @@ proc place_at {inst x y} {
 # round their gates in run 24, they stretched the row tables' data nets
 # (placed wire up by 0.58 m at this stage) and global routing overflowed
 # 2,797 times, mostly in the row tables' part of the west region.
+#
+# A row-table entry's eleven registers lie in eleven bit slices, over a box
+# of 624 um half-perimeter on average after global placement, and one gate
+# could not drive them within the clock-pin slew limit (931 ps at tt in run
+# 25, on all 2,684 gated registers). Each gate is therefore cloned: its
+# registers are clustered so that each cluster's box has a half-perimeter of
+# at most gate_span, and each cluster gets a gate of its own at its middle,
+# with the same clock, enable and scan enable. Clones share the original's
+# enable, so the function is unchanged.
 set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+set gate_span   120.0
+
+proc box_span {entries} {
+    set xs [lmap entry $entries {lindex $entry 1}]
+    set ys [lmap entry $entries {lindex $entry 2}]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Agglomerative: the two clusters whose joint box is smallest merge, while
+# that box stays within gate_span. Largest cluster first.
+proc register_clusters {registers} {
+    set clusters [lmap iterm $registers {list [list $iterm {*}[inst_centre [$iterm getInst]]]}]
+    while {1} {
+        set best {}
+        for {set i 0} {$i < [llength $clusters]} {incr i} {
+            for {set j [expr {$i + 1}]} {$j < [llength $clusters]} {incr j} {
+                set span [box_span [concat [lindex $clusters $i] [lindex $clusters $j]]]
+                if {$span <= $::gate_span && ($best eq {} || $span < [lindex $best 0])} { set best [list $span $i $j] }
+            }
+        }
+        if {$best eq {}} break
+        lassign $best span i j
+        set merged [concat [lindex $clusters $i] [lindex $clusters $j]]
+        set clusters [lreplace [lreplace $clusters $j $j] $i $i $merged]
+    }
+    lmap cluster [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $clusters] {
+        lmap entry $cluster {lindex $entry 0}
+    }
+}
+
 set gated_registers {}
+set clones 0
 foreach iterm $sinks {
     set gate [$iterm getInst]
     if {![string match *sdlclkp* [[$gate getMaster] getName]]} continue
@@ -118,12 +158,36 @@ foreach iterm $sinks {
         if {[$sink getInst] ne $gate && [$sink isInputSignal]} { lappend registers $sink }
     }
     if {![llength $registers]} continue
+    set clusters [register_clusters $registers]
+    set registers [lindex $clusters 0]
     lassign [mean_centre $registers] centre_x centre_y
     $gate swapMaster $gate_master
     place_at $gate $centre_x $centre_y
     dict set gated_registers $iterm $registers
+    set index 0
+    foreach cluster [lrange $clusters 1 end] {
+        incr index
+        set name "[$gate getName]_clone_$index"
+        set clone [odb::dbInst_create $block $gate_master $name]
+        foreach pin {CLK GATE SCE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_gclk]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach register $cluster {
+            $register disconnect
+            $register connect $net
+        }
+        lassign [mean_centre $cluster] x y
+        place_at $clone $x $y
+        set clock_pin [$clone findITerm CLK]
+        lappend sinks $clock_pin
+        dict set gated_registers $clock_pin $cluster
+        incr clones
+    }
 }
-puts "cts: [dict size $gated_registers] clock gates drive their registers directly"
+puts "cts: [dict size $gated_registers] clock gates drive their registers directly, $clones of them clones"
 
 set members {}
 foreach iterm $sinks {
@@ -377,29 +441,120 @@ proc leaf_parts {pins} {
     concat [leaf_parts [lrange $sorted 0 [expr {$half - 1}]]] [leaf_parts [lrange $sorted $half end]]
 }
 
+# A tap net that spans its band carries its leaves' pins and the wire
+# between them. In run 25 such nets reached 0.63 to 0.79 pF over boxes of
+# 600 to 890 um (clk_tap_west_1_out: 36 leaves, 0.76 pF), and the slew at the
+# leaves' inputs 0.8 to 1.22 ns at ss against the 0.75 ns limit. Where the
+# estimate of a tap net's load exceeds sub_tap_load, its loads are cut in
+# halves across their longer side until each part's estimate is within it,
+# and each part gets a sub-tap at its middle. A sub-tap adds a stage, which
+# the schedule's padding then leaves out. The estimate takes the
+# rectilinear spanning tree of the loads as the wire, at the slow corner's
+# clock-layer capacitance: clk_tap_west_1_out's global route carried 0.507
+# pF of wire, about 2,490 um, over 36 leaves in a box of 887 by 539 um. On
+# the routed tap nets the spanning tree came within 12% of the routed wire
+# (2,201 um against 2,487 for that net), and the slew at ss rose by about
+# 1.55 ns per pF, so 0.45 pF gives about 0.70 ns, 0.05 ns under the limit.
+# At 0.40 pF the north-margin macro tap (an estimate of 0.42 pF, whose slew
+# in run 25 met the limit) got sub-taps, and its latest sink came to 4.036
+# ns, past the macro-clock group's window.
+set sub_tap_load  0.45
+set leaf_pin_cap  0.0075
+set macro_pin_cap 0.0100
+set wire_cap_um   [lindex [dict get $wire_rc slow clock] 1]
+
+# Prim's tree over {iterm x y cap} entries, Manhattan distance
+proc tree_length {entries} {
+    set count [llength $entries]
+    if {$count < 2} { return 0.0 }
+    set inside [lrepeat $count 0]
+    set best [lrepeat $count 1e12]
+    lset best 0 0.0
+    set total 0.0
+    for {set step 0} {$step < $count} {incr step} {
+        set next -1
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $inside $i] && ($next < 0 || [lindex $best $i] < [lindex $best $next])} { set next $i }
+        }
+        lset inside $next 1
+        set total [expr {$total + [lindex $best $next]}]
+        lassign [lindex $entries $next] - x0 y0
+        for {set i 0} {$i < $count} {incr i} {
+            if {[lindex $inside $i]} continue
+            lassign [lindex $entries $i] - x1 y1
+            set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            if {$distance < [lindex $best $i]} { lset best $i $distance }
+        }
+    }
+    return $total
+}
+
+proc load_estimate {entries} {
+    set pins 0.0
+    foreach entry $entries { set pins [expr {$pins + [lindex $entry 3]}] }
+    expr {$pins + [tree_length $entries] * $::wire_cap_um}
+}
+
+proc load_parts {entries} {
+    if {[llength $entries] <= 1 || [load_estimate $entries] <= $::sub_tap_load} { return [list $entries] }
+    set xs [lmap entry $entries {lindex $entry 1}]
+    set ys [lmap entry $entries {lindex $entry 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $entries]
+    set half [expr {[llength $sorted] / 2}]
+    concat [load_parts [lrange $sorted 0 [expr {$half - 1}]]] [load_parts [lrange $sorted $half end]]
+}
+
 set leaves 0
+set sub_taps 0
 dict for {tap net} $tap_nets {
     # Macro clock pins stay on the tap net, since each gets a buffer of its own
     set pins {}
+    set loads {}
     foreach iterm [dict get $members $tap] {
-        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend loads [list $iterm {*}[inst_centre [$iterm getInst]] $macro_pin_cap]
+            continue
+        }
         lappend pins [list $iterm {*}[inst_centre [$iterm getInst]]]
     }
-    if {![llength $pins]} continue
+    if {[llength $pins]} {
+        set part_index 0
+        foreach part [leaf_parts $pins] {
+            set iterms [lmap entry $part {lindex $entry 0}]
+            lassign [mean_centre $iterms] x y
+            set leaf_net [add_buffer clk_leaf_${tap}_$part_index $leaf_master $x $y $net]
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $leaf_net
+            }
+            set leaf [$block findInst clk_leaf_${tap}_$part_index]
+            lappend loads [list [$leaf findITerm A] $x $y $leaf_pin_cap]
+            incr part_index
+            incr leaves
+        }
+    }
+    if {[llength $loads] < 2 || [load_estimate $loads] <= $sub_tap_load} continue
     set part_index 0
-    foreach part [leaf_parts $pins] {
+    foreach part [load_parts $loads] {
         set iterms [lmap entry $part {lindex $entry 0}]
-        lassign [mean_centre $iterms] x y
-        set leaf_net [add_buffer clk_leaf_${tap}_$part_index $leaf_master $x $y $net]
+        set x 0.0
+        set y 0.0
+        foreach entry $part {
+            set x [expr {$x + [lindex $entry 1] / [llength $part]}]
+            set y [expr {$y + [lindex $entry 2] / [llength $part]}]
+        }
+        set sub_net [add_buffer clk_sub_${tap}_$part_index $leaf_master $x $y $net]
         foreach iterm $iterms {
             $iterm disconnect
-            $iterm connect $leaf_net
+            $iterm connect $sub_net
         }
         incr part_index
-        incr leaves
+        incr sub_taps
     }
 }
-puts "cts: $leaves leaf buffers"
+puts "cts: $leaves leaf buffers, $sub_taps sub-taps"
 dict unset tap_nets fec_clk
 dict unset tap_nets pclk
 
@@ -512,7 +667,7 @@ estimate_parasitics -placement
 # =============================================================================
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

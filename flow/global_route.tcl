@@ -45,7 +45,7 @@ report_stage_slack routed
 # Under incremental routing, repair_design made no progress in 10 minutes,
 # so the repaired netlist is legalized and routed again in full.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

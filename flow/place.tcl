@@ -50,7 +50,7 @@ save_stage 5_2_repaired
 # =============================================================================
 
 # Clocks are ideal here, so only setup is repaired; hold waits for the tree
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_setup -setup_margin $setup_margin -repair_tns 100
 
 # =============================================================================
 # Legalization

@@ -103,6 +103,21 @@ proc read_constraints {} {
     set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
 }
 
+# Setup repair with scan_en and test_mode held at 0, as sign-off times the
+# functional mode. With them free, repair spent its passes on the flow-only
+# paths from scan_en to the scan-enable pins (-2.5 ns at u_fifo's SCE pins,
+# never timed at sign-off), and the order in which it took the other
+# endpoints decided how far it got: the clock-tree stage of the gate-clone
+# trial stopped after 1,500 moves with 852 endpoints failing, against 3,700
+# and 141 in run 25's stage (runs/clock_gate_clones.rst). Hold repair
+# still sees the controls free, so that shift paths get their buffers.
+proc repair_setup {args} {
+    set controls [get_ports {scan_en test_mode}]
+    set_case_analysis 0 $controls
+    repair_timing -setup {*}$args
+    unset_case_analysis $controls
+}
+
 # =============================================================================
 # Wire model
 # =============================================================================

@@ -1,0 +1,110 @@
+.. ===========================================================================
+.. clock_gate_clones.rst
+.. Row-table clock gates cloned, tap nets divided, setup repair on the
+.. functional mode
+.. ===========================================================================
+
+=====================================================================
+Clock gates cloned, tap nets divided, setup repair on the func mode
+=====================================================================
+
+Run 26 is the flow of release 1.0 built again on this machine (commit
+b1a25e0, whose flow files are those of c2849e3), ``make detail-route`` at 8
+threads in an empty build folder. Its stages repeat run 25's figures (place
+-0.141 ns, clock tree -0.042 ns, global route -0.994 ns with 6 overflows),
+so the trials below start from its databases and are compared with it.
+Each trial ran the stages named in its row at 4 threads, in a build folder
+of its own, with ``flow/*.tcl`` of the work tree.
+
+1. Causes, from run 26's global routes
+======================================
+
+``report_check_types -max_slew`` on run 26's global-routing estimate lists
+3,060 pins over the slow corner's 0.75 ns (sign-off of run 25: 3,092):
+
+.. table:: Pins over the slew limit at ss, run 26, global route
+
+   ================================================ =======
+   pins                                             count
+   ================================================ =======
+   row-table registers' clock pins (entry_q CLK)    1,760
+   antenna diodes' pins                             572
+   row-table clock gates' outputs (GCLK)            160
+   leaf-buffer inputs on tap nets (clk_leaf_*/A)    247
+   SRAM address and data pins                       104
+   channel buffers                                  38
+   other logic pins                                 179
+   ================================================ =======
+
+Two causes lie in the clock tree:
+
+* A row-table entry's eleven registers lie in eleven bit slices. After
+  global placement their box has a half-perimeter of 624 um on average
+  (244 gates, every one over 150 um), and one ``sdlclkp_4`` drives them
+  all. At tt the estimate of run 26's clock tree gave all 2,684 gated
+  register clock pins over 150 ps, the worst at 930 ps on
+  ``u_row_table1.g_entry[81].g_used.entry_q[10]`` (sign-off of run 25:
+  931 ps at the same pin).
+* A tap drives every leaf of its band. The band spans its region, so the
+  tap net is long: ``clk_tap_west_1_out`` has 36 leaves over 887 by 539 um
+  and 0.759 pF (0.507 pF of it wire), ``clk_tap_loop_out`` 0.629 pF,
+  ``clk_tap_macro_clock_p2e_out`` 0.628 pF, ``clk_tap_west_14_out``
+  0.531 pF, and the leaf inputs see 1.22, 0.97, 0.98 and 0.84 ns.
+
+A third finding concerns setup repair. The flow reads its constraints with
+``scan_en`` and ``test_mode`` free, so that hold repair sees the shift
+paths. Setup repair then reads the paths from ``scan_en`` to the
+scan-enable pins as the worst (-2.5 ns at ``u_fifo`` SCE pins in every
+stage), though sign-off holds ``scan_en`` at 0 in the functional mode and
+never times them. How far repair got on the other endpoints depended on
+the order in which it took them: in trial 26a below the clock-tree stage's
+repair stopped after 1,500 moves with 852 endpoints failing, where run 26's
+went on to 3,700 moves and 141.
+
+2. Changes
+==========
+
+* ``flow/cts.tcl``: each gate's registers are clustered (the two clusters
+  whose joint box is smallest merge while its half-perimeter is within
+  ``gate_span``, 120 um), and each cluster beyond the first gets a clone of
+  the gate at its middle, on the same clock, enable and scan-enable nets.
+  At 120 um, 244 gates became 1,359 (1,115 clones).
+* ``flow/cts.tcl``: where a tap net's load estimate (the loads' pins and a
+  rectilinear spanning tree of them at the slow clock-layer capacitance)
+  exceeds ``sub_tap_load``, the loads are halved across their longer side
+  until each part is within it, and each part gets a ``clkbuf_16`` sub-tap.
+  The spanning tree came within 12% of the routed wire on the tap nets
+  above (2,201 um against 2,487 on ``clk_tap_west_1_out``, 2,154 against
+  2,187 on the loop's tap); the slew at ss rose by about 1.55 ns per pF on
+  them, so 0.45 pF gives about 0.70 ns.
+* ``flow/setup.tcl``: ``repair_setup`` holds ``scan_en`` and ``test_mode``
+  at 0 around ``repair_timing -setup`` and releases them for hold repair;
+  the place, clock-tree and global-routing stages call it.
+
+3. Trials
+=========
+
+.. table:: Trials on run 26's databases (slow setup, fast hold; estimate)
+
+   ===== ============================================= ============ ============ ======== =====================
+   trial change                                        CTS setup    CTS hold     GRT      clock pins over
+                                                                                 setup    150 ps at tt (CTS)
+   ===== ============================================= ============ ============ ======== =====================
+   26    none (release 1.0's flow)                     -0.042       +0.056       -0.994   2,684 (930 ps)
+   26a   clones at 150 um, controls free               -0.752       +0.050       -        14 (172 ps)
+   26b   clones at 120 um, repair_setup (from place)   -0.021       +0.053       -        0 (148 ps)
+   26c   26b and sub-taps (box estimate, 0.30 pF)      +0.013       +0.063       stopped  -
+   26d   26b and sub-taps (box x 1.75, 0.40 pF)        -0.270       +0.057       TBD      -
+   26e   26b and sub-taps (spanning tree, 0.45 pF)     TBD          TBD          TBD      TBD
+   ===== ============================================= ============ ============ ======== =====================
+
+Trial 26b's place stage ended at -0.079 ns with 13 endpoints failing
+(run 26: -0.141 ns). The clock pins' slew at tt was estimated from the
+placement, with the tt Liberty and a wire model between the slow and fast
+fits; it is not sign-off's figure.
+
+In 26c the gated taps reached their targets (latest sink 3.47 to 3.55 ns
+against 4.06 and 4.28 in run 26), but the north-margin macro tap, divided,
+put its latest sink at 4.036 ns, past the macro-clock group's window of
+3.65 +- 0.25 ns. Its tap net's estimate was 0.42 pF by the spanning tree,
+and its slew in run 26 met the limit, which is why the limit is 0.45 pF.
