@@ -78,8 +78,8 @@ $(STAMPS)/detail_route.sum: $(STAMPS)/global_route.sum FORCE
 $(STAMPS)/eco.sum: $(STAMPS)/detail_route.sum FORCE
 	$(call stamp,eco,flow/extraction.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(STAMPS)/detail_route.sum)
 
-$(STAMPS)/final.sum: $(STAMPS)/detail_route.sum FORCE
-	$(call stamp,final,flow/final.tcl $(STAMPS)/detail_route.sum)
+$(STAMPS)/final.sum: $(STAMPS)/eco.sum FORCE
+	$(call stamp,final,flow/final.tcl $(STAMPS)/eco.sum)
 
 # =============================================================================
 # Stages
@@ -137,12 +137,10 @@ detail-route: $(BUILD_DIR)/8_detail_route.odb
 $(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/detail_route.sum $(BUILD_DIR)/7_global_route.odb
 	$(call run_stage,detail_route,8_detail_route)
 
-# Timing repair on the extracted parasitics of the routed database: each
-# corner's extraction runs in a session of its own, since the database that
-# it reads loses the router's patches. The final stage does not read it:
-# on run 21's databases its reroute of 4,441 nets stood at 2,270 markers
-# after ten passes (runs/eco_converge.rst), so the chain to sign-off goes
-# from detailed routing to final, and this target is run on its own.
+# Timing, slew, capacitance and antenna repair on the extracted parasitics
+# of the routed database, and the changed nets routed again: each corner's
+# extraction runs in a session of its own, since the database that it reads
+# loses the router's patches. The final stage reads its result.
 eco: $(BUILD_DIR)/8_eco.odb
 $(BUILD_DIR)/8_eco.odb: $(STAMPS)/eco.sum $(BUILD_DIR)/8_detail_route.odb
 	@mkdir -p $(BUILD_DIR)/logs
@@ -151,7 +149,7 @@ $(BUILD_DIR)/8_eco.odb: $(STAMPS)/eco.sum $(BUILD_DIR)/8_detail_route.odb
 	$(call run_stage,eco,8_eco)
 
 final: $(BUILD_DIR)/9_final.odb
-$(BUILD_DIR)/9_final.odb: $(STAMPS)/final.sum $(BUILD_DIR)/8_detail_route.odb
+$(BUILD_DIR)/9_final.odb: $(STAMPS)/final.sum $(BUILD_DIR)/8_eco.odb
 	$(call run_stage,final,9_final)
 
 # =============================================================================

@@ -150,6 +150,7 @@ proc nets_on_cut_pins {block} {
     return $nets
 }
 
+set repaired $changed
 set cut_pins [nets_on_cut_pins $block]
 dict for {name net} $cut_pins {
     if {![dict exists $changed $name]} { dict set changed $name $net }
@@ -164,11 +165,66 @@ puts "eco: [dict size $changed] nets to route again ([dict size $cut_pins] on cu
 
 global_route -end_incremental -congestion_report_file [file join $build_dir 8_eco_congestion.rpt]
 
-# The router takes every net with a guide as its own: with guides on all
-# nets, its first pass rerouted the whole block (run 21: 274,836 wires in
-# track assignment, 68,181 markers) and then needed access points on pins
-# of untouched nets (DRT-1231). Guides are kept only on the nets without
-# wires, so that the routed nets stay as they are.
+# =============================================================================
+# Zone of the reroute
+# =============================================================================
+
+# The router takes every net with a guide as its own and every net with
+# wires but no guide as fixed. With guides on all nets, its first pass
+# rerouted the whole block (run 21: 274,836 wires in track assignment,
+# 68,181 markers). With guides on the changed nets only, the kept wires
+# stood as obstacles, and the changed nets did not fit round them where the
+# repair was densest: every marker of the second pass named a changed net,
+# none two kept nets, and 2,270 were left after ten passes
+# (runs/eco_converge.rst). So the kept nets that share a gcell with a
+# changed net's new guides are routed again too, from their own guides,
+# and only the wires of the others are kept.
+set grid [$block getGCellGrid]
+set grid_xs [$grid getGridX]
+set grid_ys [$grid getGridY]
+set grid_x0 [lindex $grid_xs 0]
+set grid_y0 [lindex $grid_ys 0]
+set grid_dx [expr {double([lindex $grid_xs 1] - $grid_x0)}]
+set grid_dy [expr {double([lindex $grid_ys 1] - $grid_y0)}]
+
+proc guide_cells {net} {
+    set cells {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set ix0 [expr {int(floor(([$box xMin] - $::grid_x0) / $::grid_dx))}]
+        set ix1 [expr {int(floor(([$box xMax] - 1 - $::grid_x0) / $::grid_dx))}]
+        set iy0 [expr {int(floor(([$box yMin] - $::grid_y0) / $::grid_dy))}]
+        set iy1 [expr {int(floor(([$box yMax] - 1 - $::grid_y0) / $::grid_dy))}]
+        for {set ix $ix0} {$ix <= $ix1} {incr ix} {
+            for {set iy $iy0} {$iy <= $iy1} {incr iy} { lappend cells $ix,$iy }
+        }
+    }
+    return $cells
+}
+
+# The zone is drawn round the repair's nets only: the nets on cut met1 pins
+# are mostly reset trees across the die.
+set zone {}
+dict for {name net} $repaired {
+    foreach cell [guide_cells $net] { dict set zone $cell 1 }
+}
+set zone_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $changed [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach cell [guide_cells $net] {
+        if {[dict exists $zone $cell]} {
+            odb::dbWire_destroy $wire
+            incr zone_nets
+            break
+        }
+    }
+}
+puts "eco: zone of [dict size $zone] gcells, $zone_nets kept nets in it routed again"
+
+# Guides stay only on the nets without wires
 set kept 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue

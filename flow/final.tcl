@@ -5,9 +5,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# The detailed-routing database: the ECO stage is not in the chain (see the
-# Makefile's eco target)
-read_stage 8_detail_route
+# The ECO stage's database
+read_stage 8_eco
 set ::clock_tree_built 1
 read_constraints
 
