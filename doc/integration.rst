@@ -109,8 +109,10 @@ chip.
 Inside the block, cell_clk runs from the repeater at its pin along a
 scripted trunk with branches, taps and leaf buffers. The trunk and its
 branches are routed on met3 and met4 at the default width and spacing. Each
-clock gate of the row tables drives its registers directly, with no tree
-below it, and the registers stay where the placer put them. fec_clk and
+clock gate of the row tables is cloned per cluster of its registers (at most
+120 um of half-perimeter), and each copy drives its cluster directly, with
+no tree below it; the registers stay where the placer put them. Tap nets
+whose load would exceed 0.45 pF are divided among sub-taps. fec_clk and
 pclk each have a repeater at the pin and leaves below it.
 
 Every path between clock domains goes through one of the crossings below.

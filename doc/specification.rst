@@ -472,10 +472,14 @@ holds at most 20 sinks within 120 um, and each part gets a clkbuf_16 leaf at
 its middle. Each macro clock pin hangs on its tap through a buffer of its own
 beside the macro.
 
-Each clock gate of the row tables is placed at the middle of its registers
-and drives them directly with no tree below. The
-gates of a band share a tap, which is timed at the registers behind the
-gates. fec_clk and pclk each get a repeater at the pin and leaves below it in
+A row-table entry's registers lie in several bit slices, so each clock gate
+is cloned: its registers are clustered so that each cluster's box has a
+half-perimeter of at most 120 um, and each cluster gets a copy of the gate
+(same clock, enable and scan enable) at its middle, which drives it
+directly with no tree below. The gates of a band share a tap, which is timed
+at the registers behind the gates. Where a tap's loads (leaves and macro
+clock buffers) would exceed 0.45 pF by the rectilinear spanning tree of
+their positions, they are divided among clkbuf_16 sub-taps below the tap. fec_clk and pclk each get a repeater at the pin and leaves below it in
 the same way.
 
 A tap that arrives earlier than its target gets delay buffers ahead of it.
