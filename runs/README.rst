@@ -72,4 +72,19 @@ A trial on an earlier run's databases carries that run's number.
    25   c2849e3    clock tree   -0.042           -195.56 ***  +0.056      -         -     2,926,387*    release_first.rst
    25   c2849e3    global route -0.994           -191.06 ***  +0.047      6         -     2,955,445*    release_first.rst
    25   c2849e3    detail route -                -            -           -         0     -             release_first.rst
+   26   b1a25e0    place        -0.141           -            +0.123      -         -     2,893,584*    clock_gate_clones.rst
+   26   b1a25e0    clock tree   -0.042           -            +0.056      -         -     2,926,387*    clock_gate_clones.rst
+   26   b1a25e0    global route -0.994           -            +0.047      6         -     2,955,445*    clock_gate_clones.rst
+   26   b1a25e0    detail route -                -            -           -         0     -             clock_gate_clones.rst
+   26a  work tree  CTS trial    -0.752           -            +0.050      -         -     -             clock_gate_clones.rst
+   26b  work tree  place trial  -0.080           -            +0.123      -         -     2,893,895*    clock_gate_clones.rst
+   26b  work tree  CTS trial    -0.021           -            +0.053      -         -     2,961,161*    clock_gate_clones.rst
+   26c  work tree  CTS trial    +0.013           -            +0.063      -         -     -             clock_gate_clones.rst
+   26d  work tree  CTS trial    -0.270           -            +0.057      -         -     -             clock_gate_clones.rst
+   26d  work tree  GRT trial    -1.012           -            +0.009      11        -     -             clock_gate_clones.rst
+   26e  ea6f476    CTS trial    +0.020           -            +0.059      -         -     -             clock_gate_clones.rst
+   26f  9fb2f9b    ECO trial    -0.049 (repair)  -            -           -         TBD   -             eco_converge.rst
+   26g  work tree  ECO trial    stopped          -            -           -         -     -             eco_converge.rst
+   27   b430649    place        -0.080           -            +0.123      -         -     2,893,895*    clock_gate_clones.rst
+   27   b430649    clock tree   +0.020           -            +0.059      -         -     2,962,295*    clock_gate_clones.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================

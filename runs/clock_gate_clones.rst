@@ -86,17 +86,17 @@ went on to 3,700 moves and 141.
 
 .. table:: Trials on run 26's databases (slow setup, fast hold; estimate)
 
-   ===== ============================================= ============ ============ ======== =====================
-   trial change                                        CTS setup    CTS hold     GRT      clock pins over
-                                                                                 setup    150 ps at tt (CTS)
-   ===== ============================================= ============ ============ ======== =====================
-   26    none (release 1.0's flow)                     -0.042       +0.056       -0.994   2,684 (930 ps)
-   26a   clones at 150 um, controls free               -0.752       +0.050       -        14 (172 ps)
-   26b   clones at 120 um, repair_setup (from place)   -0.021       +0.053       -        0 (148 ps)
-   26c   26b and sub-taps (box estimate, 0.30 pF)      +0.013       +0.063       stopped  -
-   26d   26b and sub-taps (box x 1.75, 0.40 pF)        -0.270       +0.057       TBD      -
-   26e   26b and sub-taps (spanning tree, 0.45 pF)     TBD          TBD          TBD      TBD
-   ===== ============================================= ============ ============ ======== =====================
+   ===== ============================================= ========= ======== ================= ===================
+   trial change                                        CTS       CTS      GRT setup, after  clock pins over
+                                                       setup     hold     repair / diodes   150 ps at tt (CTS)
+   ===== ============================================= ========= ======== ================= ===================
+   26    none (release 1.0's flow)                     -0.042    +0.056   -0.956 / -0.994   2,684 (930 ps)
+   26a   clones at 150 um, controls free               -0.752    +0.050   -                 14 (172 ps)
+   26b   clones at 120 um, repair_setup (from place)   -0.021    +0.053   -                 0 (148 ps)
+   26c   26b and sub-taps (box estimate, 0.30 pF)      +0.013    +0.063   stopped           -
+   26d   26b and sub-taps (box x 1.75, 0.40 pF)        -0.270    +0.057   -0.386 / -1.012   -
+   26e   26b and sub-taps (spanning tree, 0.45 pF)     +0.020    +0.059   stopped           -
+   ===== ============================================= ========= ======== ================= ===================
 
 Trial 26b's place stage ended at -0.079 ns with 13 endpoints failing
 (run 26: -0.141 ns). The clock pins' slew at tt was estimated from the
@@ -108,3 +108,17 @@ against 4.06 and 4.28 in run 26), but the north-margin macro tap, divided,
 put its latest sink at 4.036 ns, past the macro-clock group's window of
 3.65 +- 0.25 ns. Its tap net's estimate was 0.42 pF by the spanning tree,
 and its slew in run 26 met the limit, which is why the limit is 0.45 pF.
+
+At global routing, 26d's slew report at ss listed 587 pins over the limit,
+against 3,060 in run 26, and no clock pin among them: 348 diode pins, 81
+SRAM address pins (whose limit is the SDC's 0.25 ns), 33 channel-buffer
+pins, and data pins of the banks. Repair with the test controls held
+brought 26d's routed estimate from -1.258 to -0.386 ns (run 26: -1.225 to
+-0.956), but the antenna round after it, whose diodes and reroute come
+after repair, took it to -1.012 ns and hold to +0.009 ns (run 26: -0.994
+and +0.047). The ECO stage repairs on the extracted database after that
+(runs/eco_converge.rst, section 8).
+
+26c and 26e were stopped once a later trial superseded them; run 27 is
+26e's flow from a clean checkout (commit b430649), and its figures are in
+the runs table.

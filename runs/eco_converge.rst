@@ -277,3 +277,61 @@ sees, and a new global route with new diodes gives other loads.
   unchanged nets must let the router move those near the dense spot.
 * The diode round before the reroute is now likely redundant, since its
   wires are taken up. It was kept because the measured run had it.
+
+8. Third attempt: a reroute zone, and the stage in the chain
+=============================================================
+
+Run 26 is release 1.0's flow built again on this machine (see
+runs/clock_gate_clones.rst); its routed database has the same figures as
+run 25. Trial 26f is ``make eco`` on it at 8 threads, with
+``flow/eco.tcl`` of commit 9fb2f9b, in a build folder of its own.
+
+Extraction at each corner in a session of its own gave exactly run 25's
+sign-off figures (cell_clk setup -0.967 ns at ss, hold +0.025 ns at ff),
+so the repair starts from sign-off's view. The repair was small:
+
+.. code-block:: none
+
+   [INFO RSZ-0034] Found 124 slew violations.
+   [INFO RSZ-0036] Found 3 capacitance violations.
+   [INFO RSZ-0039] Resized 75 instances.
+   [INFO RSZ-0038] Inserted 61 buffers in 130 nets.
+   [INFO RSZ-0094] Found 44 endpoints with setup violations.
+       final |  0 | 29 | 0 | 0 | 12 | +0.0% | -0.049 | -71.9 | -0.0 | 1 | u_bank4.rd_addr_q\[6\]$_DFFE_PP_/D
+   [INFO RSZ-0033] No hold violations found.
+   [INFO ANT-0002] Found 128 net violations.
+   [INFO GRT-0015] Inserted 553 diodes.
+   eco: 1924 nets to route again (461 on cut met1 pins), 614 cells added, 989 cells changed
+
+Repair saw 124 slew violations where sign-off of run 25 counts 3,092
+pins: repair does not touch clock nets, and the rest are the row tables'
+gated clock pins and the tap nets, which the clock-tree stage now mends
+(runs/clock_gate_clones.rst).
+
+The reroute zone of commit 9fb2f9b is every gcell that a changed net's new
+guide covers; each kept net whose own guides touch one is routed again from
+its guides. That zone held 23,371 gcells and took up 32,220 kept nets, so
+34,171 nets were routed, most of the block. Its passes went as a full
+route's do:
+
+.. table:: Markers per pass, trial 26f against run 26's detailed route
+
+   ========== ============================== ==============================
+   passes     run 26, detailed route         trial 26f, ECO reroute
+   ========== ============================== ==============================
+   0 to 4     47,062  29,035  27,298         48,695  20,478  15,696
+              5,382  1,694                   4,280  1,499
+   5 to 9     540  289  240  172  170        942  568  TBD
+   10 to 14   128  80  9  9  1               TBD
+   15 to 20   1  1  1  1  1  0               TBD
+   ========== ============================== ==============================
+
+Trial 26g drew the zone instead from the gcells that the changed cells
+stand in, and routed again the kept nets with a pin on a cell there (5,305
+nets, with 1,924 changed: 7,256 in all; its zone also held the outlines of
+the macros whose pin nets had changed, 50,580 gcells). Its script was a
+work-tree change of ``flow/eco.tcl`` that is not in the repository. Its first pass still ended at 46,618 markers, as many as the
+full zone's, after about 40 minutes at 4 threads on a loaded machine; the
+first pass's count does not follow the number of nets routed. It was
+stopped there to free the machine for run 27, so whether the smaller zone
+converges was not measured.
