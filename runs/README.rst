@@ -83,7 +83,7 @@ A trial on an earlier run's databases carries that run's number.
    26d  work tree  CTS trial    -0.270           -            +0.057      -         -     -             clock_gate_clones.rst
    26d  work tree  GRT trial    -1.012           -            +0.009      11        -     -             clock_gate_clones.rst
    26e  ea6f476    CTS trial    +0.020           -            +0.059      -         -     -             clock_gate_clones.rst
-   26f  9fb2f9b    ECO trial    -0.049 (repair)  -            -           -         TBD   -             eco_converge.rst
+   26f  9fb2f9b    ECO trial    -0.049 (repair)  -            -           -         9     -             eco_converge.rst
    26g  work tree  ECO trial    stopped          -            -           -         -     -             eco_converge.rst
    27   b430649    place        -0.080           -            +0.123      -         -     2,893,895*    clock_gate_clones.rst
    27   b430649    clock tree   +0.020           -            +0.059      -         -     2,962,295*    clock_gate_clones.rst

@@ -321,10 +321,36 @@ route's do:
    ========== ============================== ==============================
    0 to 4     47,062  29,035  27,298         48,695  20,478  15,696
               5,382  1,694                   4,280  1,499
-   5 to 9     540  289  240  172  170        942  568  TBD
-   10 to 14   128  80  9  9  1               TBD
-   15 to 20   1  1  1  1  1  0               TBD
+   5 to 9     540  289  240  172  170        942  568  345  284  257
+   10 to 14   128  80  9  9  1               139  75  63  52  29
+   15 to 19   1  1  1  1  1                  27  17  17  17  13
+   20 to 24   0 (end)                        12  12  11  9  9
+   25 to 30   -                              11  9  9  9  (29 not
+                                             logged)  9
    ========== ============================== ==============================
+
+The reroute took 107 minutes at 8 threads on a machine shared with other
+runs (run 26's detailed route took 100 minutes under the same load, and
+run 25's 47 alone). It ended at its 30-pass bound with 9 markers, 8 shorts
+between two nets and one spacing fault, on met1 and met2 (for example
+``scan_en_tree0_473_out`` against ``clk_leaf_pclk_7_out`` at x = 896, y =
+1,846 um, and ``_19168_`` against ``u_writer.group_q[12]`` at x = 331, y =
+918 um), and with 49 nets over the antenna ratio, against 128 before the
+ECO's diodes. So the zone makes the reroute converge as a full route does,
+but not to zero within 30 passes. Which of the 9 markers' nets were
+changed nets and which were kept nets of the zone was not read. The 49
+antenna nets were not compared with the 128; that diodes placed against
+the old wires do not fit the new ones is a likely cause, not a measured
+one.
+
+A fault of the trial, not of the design: while its detailed routing ran,
+the work tree's ``flow/eco.tcl`` was edited for trial 26g. OpenROAD reads
+its script as it goes, so after detailed routing it went on at the old
+offset in the new file. It still ran the antenna check and saved
+``8_eco.odb``, and then stopped on a line fragment (``invalid command name
+"r_seed"``), so ``make eco`` failed. The figures above are from the log
+and the DRC report that detailed routing wrote before the edit took
+effect.
 
 Trial 26g drew the zone instead from the gcells that the changed cells
 stand in, and routed again the kept nets with a pin on a cell there (5,305
