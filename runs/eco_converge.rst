@@ -343,6 +343,32 @@ antenna nets were not compared with the 128; that diodes placed against
 the old wires do not fit the new ones is a likely cause, not a measured
 one.
 
+Its saved database was extracted at each corner with ``flow/extract.tcl``
+(``EXTRACT_STAGE`` = 8_eco) and timed under the functional SDC as sign-off
+reads it, both corners in one session with a SPEF each (not sign-off's
+run):
+
+.. table:: Trial 26f, extracted, before and after the ECO
+
+   ==================================== ================ ================
+   figure                               before (run 26)  after the ECO
+   ==================================== ================ ================
+   cell_clk setup, ss                   -0.967 ns        -0.797 ns
+   setup TNS, ss                        -4.56 ns         -1.66 ns
+   failing setup endpoints, ss          51               7
+   cell_clk hold, ff                    +0.025 ns        +0.026 ns
+   fec_clk setup, pclk setup            +0.749, +6.563   +0.744, +6.507
+   slew and capacitance violations      -                2,801 and 4
+   ==================================== ================ ================
+
+The repair had read -0.049 ns on the old wires. The worst endpoint after
+the reroute is ``u_bank4.wr_data_q[15]`` (-0.80 ns, the merge into a
+bank's write data, class 7 of runs/setup_classes.rst), then
+``u_bank6.wr_data_q[4]`` and ``u_bank5.wr_data_q[4]`` (-0.36 ns): nets
+that the zone routed again came out slower than the wires that the repair
+sized them for. The slew count is OpenSTA's over both corners on run 26's
+clock tree, which still has the ungated row-table nets of release 1.0.
+
 A fault of the trial, not of the design: while its detailed routing ran,
 the work tree's ``flow/eco.tcl`` was edited for trial 26g. OpenROAD reads
 its script as it goes, so after detailed routing it went on at the old
