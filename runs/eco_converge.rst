@@ -367,7 +367,7 @@ bank's write data, class 7 of runs/setup_classes.rst), then
 ``u_bank6.wr_data_q[4]`` and ``u_bank5.wr_data_q[4]`` (-0.36 ns): nets
 that the zone routed again came out slower than the wires that the repair
 sized them for. The slew count is OpenSTA's over both corners on run 26's
-clock tree, which still has the ungated row-table nets of release 1.0.
+clock tree, whose row-table gates each still drive eleven registers.
 
 A fault of the trial, not of the design: while its detailed routing ran,
 the work tree's ``flow/eco.tcl`` was edited for trial 26g. OpenROAD reads
