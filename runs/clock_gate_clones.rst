@@ -122,3 +122,10 @@ and +0.047). The ECO stage repairs on the extracted database after that
 26c and 26e were stopped once a later trial superseded them; run 27 is
 26e's flow from a clean checkout (commit b430649), and its figures are in
 the runs table.
+
+Run 27's global-routing stage (26e's flow at 8 threads from a clean
+checkout): repair took the routed estimate from -1.186 to -0.787 ns, and
+the antenna round (1,077 nets over the ratio, 12 left) to -0.879 ns, hold
++0.051 ns, with 18 overflows after the repair's reroute. Its slew report at
+ss lists 575 pins over the limit, none of them a clock pin: 332 diode pins,
+82 SRAM address pins and the rest data pins.
