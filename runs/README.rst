@@ -88,4 +88,6 @@ A trial on an earlier run's databases carries that run's number.
    27   b430649    place        -0.080           -            +0.123      -         -     2,893,895*    clock_gate_clones.rst
    27   b430649    clock tree   +0.020           -            +0.059      -         -     2,962,295*    clock_gate_clones.rst
    27   b430649    global route -0.879           -            +0.051      18        -     2,989,442*    clock_gate_clones.rst
+   27   b430649    detail route -                -            -           -         0     -             clock_gate_clones.rst
+   27   b430649    sign-off     -1.517           -5.906       met         -         -     -             clock_gate_clones.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================

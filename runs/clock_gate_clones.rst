@@ -129,3 +129,59 @@ the antenna round (1,077 nets over the ratio, 12 left) to -0.879 ns, hold
 +0.051 ns, with 18 overflows after the repair's reroute. Its slew report at
 ss lists 575 pins over the limit, none of them a clock pin: 332 diode pins,
 82 SRAM address pins and the rest data pins.
+
+4. Run 27's routed database, signed off outside the chain
+==========================================================
+
+Run 27's detailed routing ended at 0 markers after 15 passes (74 minutes
+at 8 threads), with 140 nets over the antenna ratio. Its make run then went
+on into the ECO stage. Beside it, the routed database was signed off
+outside the chain: a copy named ``8_eco.odb`` in a build folder of its
+own, passed through ``flow/final.tcl`` and the GDS stream of commit
+b430649, and ``signoff run signoff/molfetta_tdi.toml`` with its own
+``--out``. So these are sign-off's figures for the new clock tree and
+repair before any ECO; they are not a run of the chain.
+
+.. code-block:: none
+
+   FAIL  clocks       22 of 23 items passed, 838 s
+           fail pending/*: nothing fails under the pending row molfetta_tdi:clocks:*: remove the row
+   OPEN  slack        47 of 48 items passed, 564 s
+           fail setup/func/ss_100C_1v60: -1.5168 ns (at least 0), u_bank1.cap_data[14]$_DFFE_PP_/Q to
+                u_bank4.wr_data_q[14]$_DFFE_PP_/D; 11 of 21832 endpoints miss, by 5.906 ns in all
+   OPEN  electrical   7 of 19 items passed, 560 s
+           fail slew/func/ss_100C_1v60: 547 pins over; worst channel_buf_955/A 1.635 ns (at most 0.75)
+           fail slew/func/tt_025C_1v80: 49 pins over; worst channel_buf_955/A 1.11 ns (at most 0.75)
+           fail slew/func/ff_n40C_1v95: 1 pins over; worst channel_buf_955/A 0.7745 ns (at most 0.75)
+           fail capacitance/func/ss_100C_1v60: 3 pins over; worst u_bank2.u_sram/dout1[2] 147.8 fF (at most 27.56)
+   OPEN  antenna      0 of 1 items passed, 538 s
+           fail nets: 140 nets break an antenna rule
+   PASS  routing      6 of 6 items passed, 873 s
+   PASS  ir           2 of 2 items passed, 874 s
+
+Every clock item passed: the register clock-pin slew at tt in both modes,
+which failed in run 25 on 2,684 pins (931 ps), and the port-register skew.
+The clocks check failed only on its pending row, which has been removed.
+
+.. table:: Sign-off, run 25 against run 27's routed database
+
+   =================================== ================= =================
+   figure                              run 25            run 27, routed
+   =================================== ================= =================
+   clock-pin slew at tt                931 ps, 2,684     met
+                                       pins over
+   pins over the slew limit, ss        3,092             547
+   pins over the slew limit, tt / ff   367 / 2           49 / 1
+   pins over capacitance, ss           4                 3
+   antenna nets                        124               140
+   setup WNS, func, ss                 -0.967 ns         -1.517 ns
+   failing endpoints, TNS              51, -4.56 ns      11, -5.906 ns
+   hold                                met               met
+   =================================== ================= =================
+
+Setup is worse at its worst endpoint and better in the count. The worst
+path is the merge from bank 1's capture register into bank 4's write data
+(class 7 of runs/setup_classes.rst); in run 25 it was not the worst
+class. The global-routing estimate had read -0.879 ns, so the
+gap between estimate and extraction is 0.64 ns on this path, against 0.03
+ns in run 25. That was not explained in this session.
