@@ -158,6 +158,7 @@ repair before any ECO; they are not a run of the chain.
            fail nets: 140 nets break an antenna rule
    PASS  routing      6 of 6 items passed, 873 s
    PASS  ir           2 of 2 items passed, 874 s
+   PASS  lvs          10 of 10 items passed, 1784 s
 
 Every clock item passed: the register clock-pin slew at tt in both modes,
 which failed in run 25 on 2,684 pins (931 ps), and the port-register skew.
