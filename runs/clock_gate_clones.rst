@@ -174,8 +174,8 @@ The clocks check failed only on its pending row, which has been removed.
 The record check compares with runs/signoff.csv, which holds run 25's
 figures; the pending row for it named ``record:run``, which matches none of
 the record's items, and now names ``record:*``. The cells' area grew by
-34,000 um2 (the 1,115 gate clones, the sub-taps and the buffers that
-repair put on the clones' enable nets) and the power at the workload's
+34,000 um2 (the 1,115 gate clones, the sub-taps and the repair buffers
+that came with them; not split further) and the power at the workload's
 activity from 125.4 to 133.5 mW.
 
 .. table:: Sign-off, run 25 against run 27's routed database
