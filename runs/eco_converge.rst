@@ -387,3 +387,13 @@ full zone's, after about 40 minutes at 4 threads on a loaded machine; the
 first pass's count does not follow the number of nets routed. It was
 stopped there to free the machine for run 27, so whether the smaller zone
 converges was not measured.
+
+Run 27's ECO stage, in the chain, as far as it went in this session: the
+extraction read sign-off's -1.517 ns and +0.034 ns hold; repair (55
+resized and 47 buffers for slew, 28 resized, 3 clones and a pin swap for
+setup) read -0.435 ns on 3 endpoints against the old wires; 145 antenna
+nets took 554 diodes; 1,907 changed nets (540 on cut met1 pins) and
+33,727 kept nets of the zone were routed again. Markers after each pass:
+49,390, 20,814, 16,550, 4,688, 1,946, 1,029, 736, 499, 394, 283. The stage,
+the final stage and the chain's sign-off had not ended when this was
+written, so run 27 has no sign-off of the chain.
