@@ -50,7 +50,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design -slew_margin 0 -cap_margin 0
+# Slew is repaired with the global-routing stage's margin. Without it the
+# merge into bank 4's write data kept a D slew of 0.73 ns, under the limit,
+# which gave its sedfxtp a setup time of 1.16 ns (run 27: -1.517 ns; with
+# the margin, -0.793 ns before setup repair).
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
 
@@ -81,7 +85,7 @@ if {[check_antennas -report_file [file join $build_dir 8_eco_antennas_found.rpt]
 global_connect
 
 # =============================================================================
-# Reroute the changed nets
+# Changed nets
 # =============================================================================
 
 set moved {}
@@ -101,146 +105,49 @@ foreach inst [$block getInsts] {
     foreach {pin net_name} [lindex $now 3] { dict set changed $net_name [$block findNet $net_name] }
 }
 
-# Routed nets on a met1 pin that a gcell line crosses (RESET_B of the
-# dfrtp and sdfrtp registers, 3.7 um long). The router's workers are cut on
-# gcell lines, and where a kept route leaves such a pin along the pin
-# itself, the worker beyond the line holds a piece of the pin without an
-# access point and stops with DRT-1231 (run 21: shadow[868] at x = 531.3,
-# ring_base_q[71] at x = 821.1). These nets are routed again in full.
-proc nets_on_cut_pins {block} {
-    set grid [$block getGCellGrid]
-    set xs [$grid getGridX]
-    set ys [$grid getGridY]
-    set x0 [lindex $xs 0]
-    set y0 [lindex $ys 0]
-    set step_x [expr {double([lindex $xs 1] - $x0)}]
-    set step_y [expr {double([lindex $ys 1] - $y0)}]
-
-    set met1_pins {}
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            foreach mterm [$master getMTerms] {
-                if {[$mterm getSigType] in {POWER GROUND}} continue
-                foreach mpin [$mterm getMPins] {
-                    foreach box [$mpin getGeometry] {
-                        set layer [$box getTechLayer]
-                        if {$layer ne "NULL" && [$layer getName] eq "met1"} { dict set met1_pins [$master getName] [$mterm getName] 1 }
-                    }
-                }
-            }
-        }
-    }
-
-    set nets {}
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {![dict exists $met1_pins $master]} continue
-        foreach pin [dict keys [dict get $met1_pins $master]] {
-            set net [[$inst findITerm $pin] getNet]
-            if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-            foreach geometry [[$inst findITerm $pin] getGeometries] {
-                lassign $geometry layer rect
-                if {[$layer getName] ne "met1"} continue
-                set cut_x [expr {floor(([$rect xMin] - $x0) / $step_x) != floor(([$rect xMax] - $x0) / $step_x)}]
-                set cut_y [expr {floor(([$rect yMin] - $y0) / $step_y) != floor(([$rect yMax] - $y0) / $step_y)}]
-                if {$cut_x || $cut_y} { dict set nets [$net getName] $net }
-            }
-        }
-    }
-    return $nets
-}
-
-set repaired $changed
-set cut_pins [nets_on_cut_pins $block]
-dict for {name net} $cut_pins {
-    if {![dict exists $changed $name]} { dict set changed $name $net }
-}
+set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+puts "eco: [dict size $changed] nets changed, $added cells added, [llength $moved] cells changed"
 
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-set added [expr {[llength [$block getInsts]] - [dict size $before]}]
-puts "eco: [dict size $changed] nets to route again ([dict size $cut_pins] on cut met1 pins), $added cells added, [llength $moved] cells changed"
-
 global_route -end_incremental -congestion_report_file [file join $build_dir 8_eco_congestion.rpt]
 
 # =============================================================================
-# Zone of the reroute
+# Full reroute on the guides
 # =============================================================================
 
-# The router takes every net with a guide as its own and every net with
-# wires but no guide as fixed. With guides on all nets, its first pass
-# rerouted the whole block (run 21: 274,836 wires in track assignment,
-# 68,181 markers). With guides on the changed nets only, the kept wires
-# stood as obstacles, and the changed nets did not fit round them where the
-# repair was densest: every marker of the second pass named a changed net,
-# none two kept nets, and 2,270 were left after ten passes
-# (runs/eco_converge.rst). So the kept nets that share a gcell with a
-# changed net's new guides are routed again too, from their own guides,
-# and only the wires of the others are kept.
-set grid [$block getGCellGrid]
-set grid_xs [$grid getGridX]
-set grid_ys [$grid getGridY]
-set grid_x0 [lindex $grid_xs 0]
-set grid_y0 [lindex $grid_ys 0]
-set grid_dx [expr {double([lindex $grid_xs 1] - $grid_x0)}]
-set grid_dy [expr {double([lindex $grid_ys 1] - $grid_y0)}]
-
-proc guide_cells {net} {
-    set cells {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        set ix0 [expr {int(floor(([$box xMin] - $::grid_x0) / $::grid_dx))}]
-        set ix1 [expr {int(floor(([$box xMax] - 1 - $::grid_x0) / $::grid_dx))}]
-        set iy0 [expr {int(floor(([$box yMin] - $::grid_y0) / $::grid_dy))}]
-        set iy1 [expr {int(floor(([$box yMax] - 1 - $::grid_y0) / $::grid_dy))}]
-        for {set ix $ix0} {$ix <= $ix1} {incr ix} {
-            for {set iy $iy0} {$iy <= $iy1} {incr iy} { lappend cells $ix,$iy }
-        }
-    }
-    return $cells
-}
-
-# The zone is drawn round the repair's nets only: the nets on cut met1 pins
-# are mostly reset trees across the die.
-set zone {}
-dict for {name net} $repaired {
-    foreach cell [guide_cells $net] { dict set zone $cell 1 }
-}
-set zone_nets 0
+# Every signal wire is taken up and the whole block is routed again on its
+# guides: the global-routing stage's guides for kept nets and the
+# incremental router's for changed ones. A reroute that kept the wires of
+# unchanged nets never reached zero markers: with guides on the changed
+# nets only, 2,270 markers were left after ten passes, and with a zone of
+# kept nets round them, 9 after thirty (runs/eco_converge.rst). Routed from
+# the same guides, the kept nets take nearly the same wires as before, so
+# the repair's slack on the old wires stands.
+set destroyed 0
+set unguided {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    if {[dict exists $changed [$net getName]]} continue
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach cell [guide_cells $net] {
-        if {[dict exists $zone $cell]} {
-            odb::dbWire_destroy $wire
-            incr zone_nets
-            break
-        }
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+        lappend unguided [$net getName]
     }
 }
-puts "eco: zone of [dict size $zone] gcells, $zone_nets kept nets in it routed again"
-
-# Guides stay only on the nets without wires
-set kept 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-        $net clearGuides
-    } else {
-        incr kept
-    }
-}
-puts "eco: guides kept on $kept nets"
+puts "eco: wires taken up on $destroyed nets, [llength $unguided] nets of two or more pins without guides"
+if {[llength $unguided] > 0} { error "eco: nets without guides: [lrange $unguided 0 19]" }
 save_stage 8_eco_placed
 
 detailed_route \
     -output_drc [file join $build_dir 8_eco_drc.rpt] \
     -or_seed 1 \
-    -droute_end_iter 30 \
+    -droute_end_iter 40 \
+    -drc_report_iter_step 10 \
     -verbose 1
 
 check_antennas -report_file $antenna_report
