@@ -213,6 +213,100 @@ foreach iterm $sinks {
         dict lappend members array $iterm
     }
 }
+# =============================================================================
+# Leaves and load estimates
+# =============================================================================
+
+# Below each cell_clk tap, the sinks are cut in halves across their longer
+# side until a part has at most leaf_size sinks within leaf_span, and each
+# part gets a leaf buffer at its middle. The tree builder put three levels
+# of clkbuf_16 below a tap, each 0.5 to 0.6 ns at ss (run 21). With at
+# most 16 sinks within 80 um, a tap drove up to 66 leaves in 1.3 ns (third
+# builds, trial b).
+set leaf_master sky130_fd_sc_hd__clkbuf_16
+set leaf_size   20
+set leaf_span   120.0
+
+proc leaf_parts {pins} {
+    set xs [lmap entry $pins {lindex $entry 1}]
+    set ys [lmap entry $pins {lindex $entry 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] <= $::leaf_size && $width + $height <= $::leaf_span} { return [list $pins] }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $pins]
+    set half [expr {[llength $sorted] / 2}]
+    concat [leaf_parts [lrange $sorted 0 [expr {$half - 1}]]] [leaf_parts [lrange $sorted $half end]]
+}
+
+# A tap net that spans its band carries its leaves' pins and the wire
+# between them. In run 25 such nets reached 0.63 to 0.79 pF over boxes of
+# 600 to 890 um (clk_tap_west_1_out: 36 leaves, 0.76 pF), and the slew at the
+# leaves' inputs 0.8 to 1.22 ns at ss against the 0.75 ns limit. Where the
+# estimate of a tap net's load exceeds sub_tap_load, its loads are cut in
+# halves across their longer side until each part's estimate is within it,
+# and each part gets a sub-tap at its middle. A sub-tap adds a stage, which
+# the schedule's padding then leaves out. The estimate takes the
+# rectilinear spanning tree of the loads as the wire, at the slow corner's
+# clock-layer capacitance: clk_tap_west_1_out's global route carried 0.507
+# pF of wire, about 2,490 um, over 36 leaves in a box of 887 by 539 um. On
+# the routed tap nets the spanning tree came within 12% of the routed wire
+# (2,201 um against 2,487 for that net), and the slew at ss rose by about
+# 1.55 ns per pF, so 0.45 pF gives about 0.70 ns, 0.05 ns under the limit.
+# At 0.40 pF the north-margin macro tap (an estimate of 0.42 pF, whose slew
+# in run 25 met the limit) got sub-taps, and its latest sink came to 4.036
+# ns, past the macro-clock group's window.
+set sub_tap_load  0.45
+set leaf_pin_cap  0.0075
+set macro_pin_cap 0.0100
+set wire_cap_um   [lindex [dict get $wire_rc slow clock] 1]
+
+# Prim's tree over {iterm x y cap} entries, Manhattan distance
+proc tree_length {entries} {
+    set count [llength $entries]
+    if {$count < 2} { return 0.0 }
+    set inside [lrepeat $count 0]
+    set best [lrepeat $count 1e12]
+    lset best 0 0.0
+    set total 0.0
+    for {set step 0} {$step < $count} {incr step} {
+        set next -1
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $inside $i] && ($next < 0 || [lindex $best $i] < [lindex $best $next])} { set next $i }
+        }
+        lset inside $next 1
+        set total [expr {$total + [lindex $best $next]}]
+        lassign [lindex $entries $next] - x0 y0
+        for {set i 0} {$i < $count} {incr i} {
+            if {[lindex $inside $i]} continue
+            lassign [lindex $entries $i] - x1 y1
+            set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            if {$distance < [lindex $best $i]} { lset best $i $distance }
+        }
+    }
+    return $total
+}
+
+proc load_estimate {entries} {
+    set pins 0.0
+    foreach entry $entries { set pins [expr {$pins + [lindex $entry 3]}] }
+    expr {$pins + [tree_length $entries] * $::wire_cap_um}
+}
+
+proc load_parts {entries} {
+    if {[llength $entries] <= 1 || [load_estimate $entries] <= $::sub_tap_load} { return [list $entries] }
+    set xs [lmap entry $entries {lindex $entry 1}]
+    set ys [lmap entry $entries {lindex $entry 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $entries]
+    set half [expr {[llength $sorted] / 2}]
+    concat [load_parts [lrange $sorted 0 [expr {$half - 1}]]] [load_parts [lrange $sorted $half end]]
+}
+
+# =============================================================================
+# Bands
+# =============================================================================
+
 # The ordinary sinks of the west and east regions are cut into bands,
 # stacked along the region's trunk, so that no subtree has to span the
 # region's full height. The east region's bands are smaller, since its
@@ -232,6 +326,31 @@ foreach region [dict keys $tap_sinks] {
     }
 }
 dict for {tap pins} $members { puts "cts: tap $tap has [llength $pins] sinks" }
+
+# An east band whose tap net would carry more than east_tap_load is cut in
+# two by height, and each half gets a tap of its own on the column. In run
+# 27 east_6 spanned the write channel with 23 leaves, its tap net carried
+# 0.41 pF extracted and the tap took 0.74 ns against 0.49 ns for a band of
+# 8 leaves, so its 157 sinks were the block's latest (4.18 ns against 4.0).
+# The other east bands are estimated at 0.15 to 0.21 pF, east_6 at 0.40.
+set east_tap_load 0.30
+set east_bands [llength [lsearch -all -regexp [dict keys $members] {^east_[0-9]+$}]]
+foreach band [lsort -dictionary [dict keys $members]] {
+    if {![regexp {^east_[0-9]+$} $band]} continue
+    set entries [lmap iterm [dict get $members $band] { list $iterm {*}[inst_centre [$iterm getInst]] }]
+    set loads [lmap part [leaf_parts $entries] {
+        lassign [mean_centre [lmap entry $part {lindex $entry 0}]] x y
+        list - $x $y $leaf_pin_cap
+    }]
+    set load [load_estimate $loads]
+    puts [format "cts: band %-8s leaves %2d load %.3f pF" $band [llength $loads] $load]
+    if {$load <= $east_tap_load} continue
+    set sorted [lsort -real -index 2 $entries]
+    set half [expr {[llength $sorted] / 2}]
+    incr east_bands
+    dict set members $band [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+    dict set members east_$east_bands [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+}
 
 # =============================================================================
 # Trunk
@@ -357,6 +476,13 @@ foreach tap [dict keys $members] {
     set branch [tap_branch $tap]
     if {[dict exists $branch_nets $branch]} continue
     set junction [branch_junction $branch]
+    # The east taps hang on the trunk's last net, which reaches the column
+    # from 640 um away. Their branch buffer added 0.48 ns to the block's
+    # latest sinks (run 27).
+    if {$junction eq "east"} {
+        dict set branch_nets $branch [dict get $junction_net east]
+        continue
+    }
     lassign [dict get $junction_at $junction] x y
     if {$branch eq "west_low"} { lassign $first_repeater_at x y }
     dict set branch_nets $branch [add_buffer clk_branch_$branch $trunk_master $x $y [dict get $junction_net $junction]]
@@ -418,92 +544,6 @@ foreach clock {fec_clk pclk} {
     }
     dict set tap_nets $clock $net
     dict set members $clock $loads
-}
-
-# Below each cell_clk tap, the sinks are cut in halves across their longer
-# side until a part has at most leaf_size sinks within leaf_span, and each
-# part gets a leaf buffer at its middle. The tree builder put three levels
-# of clkbuf_16 below a tap, each 0.5 to 0.6 ns at ss (run 21). With at
-# most 16 sinks within 80 um, a tap drove up to 66 leaves in 1.3 ns (third
-# builds, trial b).
-set leaf_master sky130_fd_sc_hd__clkbuf_16
-set leaf_size   20
-set leaf_span   120.0
-
-proc leaf_parts {pins} {
-    set xs [lmap entry $pins {lindex $entry 1}]
-    set ys [lmap entry $pins {lindex $entry 2}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $pins] <= $::leaf_size && $width + $height <= $::leaf_span} { return [list $pins] }
-    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $pins]
-    set half [expr {[llength $sorted] / 2}]
-    concat [leaf_parts [lrange $sorted 0 [expr {$half - 1}]]] [leaf_parts [lrange $sorted $half end]]
-}
-
-# A tap net that spans its band carries its leaves' pins and the wire
-# between them. In run 25 such nets reached 0.63 to 0.79 pF over boxes of
-# 600 to 890 um (clk_tap_west_1_out: 36 leaves, 0.76 pF), and the slew at the
-# leaves' inputs 0.8 to 1.22 ns at ss against the 0.75 ns limit. Where the
-# estimate of a tap net's load exceeds sub_tap_load, its loads are cut in
-# halves across their longer side until each part's estimate is within it,
-# and each part gets a sub-tap at its middle. A sub-tap adds a stage, which
-# the schedule's padding then leaves out. The estimate takes the
-# rectilinear spanning tree of the loads as the wire, at the slow corner's
-# clock-layer capacitance: clk_tap_west_1_out's global route carried 0.507
-# pF of wire, about 2,490 um, over 36 leaves in a box of 887 by 539 um. On
-# the routed tap nets the spanning tree came within 12% of the routed wire
-# (2,201 um against 2,487 for that net), and the slew at ss rose by about
-# 1.55 ns per pF, so 0.45 pF gives about 0.70 ns, 0.05 ns under the limit.
-# At 0.40 pF the north-margin macro tap (an estimate of 0.42 pF, whose slew
-# in run 25 met the limit) got sub-taps, and its latest sink came to 4.036
-# ns, past the macro-clock group's window.
-set sub_tap_load  0.45
-set leaf_pin_cap  0.0075
-set macro_pin_cap 0.0100
-set wire_cap_um   [lindex [dict get $wire_rc slow clock] 1]
-
-# Prim's tree over {iterm x y cap} entries, Manhattan distance
-proc tree_length {entries} {
-    set count [llength $entries]
-    if {$count < 2} { return 0.0 }
-    set inside [lrepeat $count 0]
-    set best [lrepeat $count 1e12]
-    lset best 0 0.0
-    set total 0.0
-    for {set step 0} {$step < $count} {incr step} {
-        set next -1
-        for {set i 0} {$i < $count} {incr i} {
-            if {![lindex $inside $i] && ($next < 0 || [lindex $best $i] < [lindex $best $next])} { set next $i }
-        }
-        lset inside $next 1
-        set total [expr {$total + [lindex $best $next]}]
-        lassign [lindex $entries $next] - x0 y0
-        for {set i 0} {$i < $count} {incr i} {
-            if {[lindex $inside $i]} continue
-            lassign [lindex $entries $i] - x1 y1
-            set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-            if {$distance < [lindex $best $i]} { lset best $i $distance }
-        }
-    }
-    return $total
-}
-
-proc load_estimate {entries} {
-    set pins 0.0
-    foreach entry $entries { set pins [expr {$pins + [lindex $entry 3]}] }
-    expr {$pins + [tree_length $entries] * $::wire_cap_um}
-}
-
-proc load_parts {entries} {
-    if {[llength $entries] <= 1 || [load_estimate $entries] <= $::sub_tap_load} { return [list $entries] }
-    set xs [lmap entry $entries {lindex $entry 1}]
-    set ys [lmap entry $entries {lindex $entry 2}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $entries]
-    set half [expr {[llength $sorted] / 2}]
-    concat [load_parts [lrange $sorted 0 [expr {$half - 1}]]] [load_parts [lrange $sorted $half end]]
 }
 
 set leaves 0

@@ -45,7 +45,11 @@ report_stage_slack routed
 # Under incremental routing, repair_design made no progress in 10 minutes,
 # so the repaired netlist is legalized and routed again in full.
 repair_design -slew_margin 10 -cap_margin 10
-repair_setup -setup_margin $route_setup_margin -repair_tns 100
+# Repair keeps the placed buffers. Its buffer removal took out channel
+# buffers of long nets (channel_buf_610 and channel_buf_1555 in run 27), and
+# the merge into bank 4's write data was left with two unbuffered nets of
+# 1.5 and 1.7 mm (-0.88 ns on the routed estimate, -0.09 ns without removal).
+repair_setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -126,6 +126,70 @@ foreach inst $open {
 }
 
 # =============================================================================
+# Shared cells
+# =============================================================================
+
+# A gate of no unit whose loads lie in both regions is cloned, and each copy
+# drives the loads of its own region. Fenced to one side, such a gate takes
+# the other side's paths across the array and back: in run 27, _54021_
+# inverted bank 1's capture bit 14 for both the writer's merge and the read
+# mux, was fenced east, and the merge into the banks' write data crossed
+# the array twice (-1.517 ns at sign-off).
+set clones 0
+foreach inst $open {
+    set master [$inst getMaster]
+    if {[$master isSequential]} continue
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend outputs $iterm }
+    }
+    if {[llength $outputs] != 1} continue
+    set net [[lindex $outputs 0] getNet]
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+
+    set own [dict get $side $inst]
+    set other [expr {$own eq "west" ? "east" : "west"}]
+    set moved {}
+    set kept 0
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set load_inst [$load getInst]
+        if {![dict exists $side $load_inst]} continue
+        if {[dict get $side $load_inst] eq $other} {
+            lappend moved $load
+        } else {
+            incr kept
+        }
+    }
+    if {[llength $moved] == 0 || $kept == 0} continue
+
+    set name "[$inst getName]_$other"
+    set copy [odb::dbInst_create $block $master $name]
+    if {$copy eq "NULL"} { error "regions: cannot create $name" }
+    foreach iterm [$inst getITerms] {
+        set pin_net [$iterm getNet]
+        if {$pin_net eq "NULL" || ![$iterm isInputSignal]} continue
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $pin_net
+    }
+    set copy_net [odb::dbNet_create $block ${name}_out]
+    [$copy findITerm [[[lindex $outputs 0] getMTerm] getName]] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach load $moved {
+        $load disconnect
+        $load connect $copy_net
+        lassign [[$load getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    dict set side $copy $other
+    incr clones
+}
+puts "regions: $clones gates cloned for loads in both regions"
+
+# =============================================================================
 # Fences
 # =============================================================================
 
