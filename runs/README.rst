@@ -17,7 +17,10 @@ records say what differed. Overflow marked ** was measured with the clock
 nets left out of global routing. TNS marked *** is all path groups
 together, the flow's scan_en and reset recovery paths included. Hold
 marked **** is sign-off's worst, in shift mode at ss; func meets hold.
-A trial on an earlier run's databases carries that run's number.
+A trial on an earlier run's databases carries that run's number. Slack
+marked † is the functional SDC as sign-off reads it (test controls at 0)
+on the global-routing estimate, read from the saved database by one
+script.
 
 .. table:: Runs
 
@@ -90,4 +93,10 @@ A trial on an earlier run's databases carries that run's number.
    27   b430649    global route -0.879           -            +0.051      18        -     2,989,442*    clock_gate_clones.rst
    27   b430649    detail route -                -            -           -         0     -             clock_gate_clones.rst
    27   b430649    sign-off     -1.517           -5.906       met         -         -     -             clock_gate_clones.rst
+   27a  work tree  ECO trial    -0.435 (repair)  -0.9         -           -         -     -             eco_converge.rst
+   27b  work tree  GRT trial    -0.47 †          -1.18 †      +0.052      4         -     -             global_route_setup.rst
+   27c  work tree  GRT trial    -1.06 †          -3.11 †      +0.053      28        -     -             global_route_setup.rst
+   27d  work tree  GRT trial    -0.08 †          -0.14 †      +0.059      8         -     -             global_route_setup.rst
+   27e  work tree  CTS trial    +0.016           -            +0.076      -         -     -             clock_east.rst
+   27   b430649    GRT, again   -0.88 †          -3.74 †      +0.051      18        -     -             global_route_setup.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================

@@ -1,0 +1,97 @@
+.. ===========================================================================
+.. clock_east.rst
+.. East taps on the trunk, the overloaded east band split
+.. ===========================================================================
+
+=====================================
+East taps of the cell_clk tree
+=====================================
+
+The clock-tree check of run 27's routed database (commit b430649,
+``scripts/check_clock_tree.tcl`` on ``8_detail_route.odb`` with its slow
+SPEF, run outside the chain) read insertion 4.179 ns against 4.0 and skew
+outside the scheduled groups 1.198 ns against 0.8. The macro-clock group
+failed too, on its early side (3.363 ns at the south-margin tap
+``macro_clock_p0w``, against 3.40), while the read-capture and loop groups
+met their windows.
+
+1. Cause
+========
+
+The skew is a whole region, not a few sinks: the 7,040 west sinks arrive
+at 2.982 to 3.496 ns and the 947 east sinks at 3.758 to 4.179 ns.
+
+.. table:: Sinks outside the groups by arrival, run 27, routed, ss
+
+   ============= ======= =======
+   arrival (ns)  west    east
+   ============= ======= =======
+   2.9 to 3.3    4,873   0
+   3.3 to 3.5    2,167   0
+   3.7 to 3.9    0       687
+   3.9 to 4.0    0       103
+   4.1 to 4.2    0       157
+   ============= ======= =======
+
+The east taps hung from a branch buffer, ``clk_branch_east_south``, at
+the end of three trunk repeaters, and that buffer added 0.478 ns. Of the
+six east bands, ``east_6`` spans the write channel: 78 of its 157 sinks
+lie north of it and far apart, so its tap drove 23 leaves on 0.411 pF and
+took 0.736 ns with a 0.625 ns output slew, against 0.487 ns for a band of
+8 leaves. Its sinks were the latest of the block.
+
+.. code-block:: none
+
+   clk_trunk_2            2044, 987    0.551   2.373
+   clk_branch_east_south  2685, 985    0.478   2.868
+   clk_tap_east_6         2685, 979    0.736   3.609
+   clk_leaf_east_6_8      2614, 846    0.535   4.174
+   u_fifo.storage[26][22]/CLK                  4.179
+
+2. Fix
+======
+
+The east taps hang on the trunk's last net (``clk_trunk_2_out``), which
+now reaches the east column from 640 um away without a branch buffer. An
+east band whose tap net is estimated at more than 0.30 pF is cut in two by
+height, and each half gets a tap on the column; the estimate is the
+spanning tree over the band's leaves used for sub-taps. On run 27's
+placement the east bands read 0.146 to 0.206 pF and ``east_6`` 0.396 pF,
+so only ``east_6`` was cut (``east_7`` holds its northern half).
+
+3. Trial 27e
+============
+
+``flow/cts.tcl`` with the change above ran the clock-tree, shift-hold and
+global-routing stages on run 27's ``5_place.odb`` at 4 threads. The tree
+was read with ``scripts/check_clock_tree.tcl`` on the placement estimate
+(``CHECK_SPEF=estimate``), which is not a sign-off figure:
+
+.. table:: Clock-tree stage, placement estimate at ss
+
+   ============================== ================ ================
+   item                           run 27           trial 27e
+   ============================== ================ ================
+   east taps, latest (ns)         3.786 to 4.224   3.618 to 3.703
+   insertion (ns)                 4.224            3.885 (macro
+                                                   group)
+   skew outside the groups (ns)   1.099            0.578
+   macro clock group (ns)         3.500 to 3.885   3.500 to 3.885
+   read capture group (ns)        3.354 to 3.493   3.354 to 3.493
+   loop group (ns)                3.365 to 3.413   3.365 to 3.413
+   setup / hold at the stage      +0.020 / +0.059  +0.016 / +0.076
+   ============================== ================ ================
+
+The groups and the west sinks did not move. On run 27's databases the
+placement estimate read the skew about 0.1 ns lower than extraction and
+the west gated taps 0.11 ns late, so about 0.7 ns of skew is expected
+once extracted.
+
+4. Open
+=======
+
+* The macro-clock group's early side at ``macro_clock_p0w`` (3.363 ns
+  extracted, 3.559 ns mean on the estimate) is not changed by this fix;
+  the group spans 0.532 ns extracted against a 0.50 ns window.
+* Nothing of this trial was routed or extracted. Run 29 carries the change
+  through the chain.

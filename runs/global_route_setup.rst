@@ -1,0 +1,125 @@
+.. ===========================================================================
+.. global_route_setup.rst
+.. Merge path, shared gates and buffer removal at global routing
+.. ===========================================================================
+
+=================================================
+Shared gates and buffer removal at global routing
+=================================================
+
+Run 27's sign-off (its routed database, outside the chain) read setup at
+-1.517 ns on ``u_bank1.cap_data[14]`` to ``u_bank4.wr_data_q[14]``, the
+merge into a bank's write data (class 7 of runs/setup_classes.rst), where
+its global-routing stage had read -0.879 ns. This record gives the causes
+found on run 27's databases and three trials of the global-routing stage
+(27b to 27d), each from run 27's ``6_shift_hold.odb`` or ``3_pdn.odb`` at 4
+threads, in a build folder of its own, with the stage scripts of a work
+tree that differed from commit 73d1dbb as stated.
+
+1. The path, estimate against extraction
+========================================
+
+The path was timed on ``7_global_route.odb`` with the global-routing
+estimate and on ``8_detail_route.odb`` with the slow SPEF, under the
+functional SDC with ``scan_en`` and ``test_mode`` at 0 as sign-off reads
+it. The second read sign-off's -1.517 ns exactly.
+
+.. table:: Run 27, u_bank1.cap_data[14] to u_bank4.wr_data_q[14], ss (ns)
+
+   ============================== ========== ==========
+   part                           estimate   extracted
+   ============================== ========== ==========
+   launch clock at CLK            3.517      3.567
+   data, wire delay               1.625      1.956
+   data, cell delay               9.784      9.870
+   capture clock at CLK           15.542     15.353
+   uncertainty less pessimism     0.316      0.321
+   library setup time             1.180      1.156
+   slack                          -0.879     -1.517
+   ============================== ========== ==========
+
+About 0.43 ns of the difference lies on five long met1 and met2 nets of
+0.74 to 1.66 mm, on which the estimate reads the far-pin slew 20 to 45%
+low (``wire6657``: 0.447 against 0.648 ns) though the routes are the same
+length and on the same layers; 0.19 ns is the capture clock, whose trunk
+and south-margin branch nets the estimate reads 30 to 40 fF heavier than
+extraction. The endpoint's setup time of 1.16 ns comes from its D slew of
+0.73 ns at the far end of a 1.5 mm net.
+
+Two causes make the path long in both readings:
+
+* The inverter ``_54021_`` of bank 1's capture bit 14 drives both the
+  writer's merge (west) and the read mux (east). flow/regions.tcl fenced
+  it east by its loads' vote, so the path ran from bank 1 at (1252, 522)
+  to the south margin, east to the inverter at (2425, 710) and back west
+  to the merge at x = 930 um: 6.1 ns of a 10.4 ns data path.
+* The global-routing stage's setup repair removed buffers (its first move
+  is buffer removal; 16 in run 27), among them ``channel_buf_610`` and
+  ``channel_buf_1555``, the channel buffers of the path's two longest
+  nets. The net of ``load_slew1992`` was then 1.5 mm long to its one
+  register load. Its other 44 loads are antenna diodes that the stage's
+  repair put on it afterwards (eleven in each of four rounds).
+
+2. Trials
+=========
+
+.. table:: Trials of the global-routing stage
+
+   ===== ============================================================= ==============================
+   trial change against commit 73d1dbb                                  stages run
+   ===== ============================================================= ==============================
+   27b   ``repair_timing -skip_buffer_removal`` in the stage's setup     global route
+         repair
+   27c   as 27b, with the antenna diodes put in on the first global      global route
+         routes, before timing repair
+   27d   gates of no unit whose loads lie in both regions cloned, one    scan to global route
+         copy per region (32 gates)
+   ===== ============================================================= ==============================
+
+Each result was timed on the saved ``7_global_route.odb`` by one script,
+the functional SDC as sign-off reads it with the global-routing estimate
+at ss. The stage's own log lines time the flow's constraints, with the
+test controls free, and are not comparable.
+
+.. table:: Global-routing stage, func at ss on the routing estimate
+
+   ============================== ========= ========= ========= =========
+   figure                         run 27    27b       27c       27d
+   ============================== ========= ========= ========= =========
+   worst setup slack (ns)         -0.88     -0.47     -1.06     -0.08
+   setup TNS (ns)                 -3.74     -1.18     -3.11     -0.14
+   worst endpoint                 u_bank4   u_bank7   u_bank4   u_bank4
+                                  wr_data   rd_addr   rd_addr   rd_addr
+                                  [14]      [2]       [6]       [4]
+   pins over the slew limit       561       583       397       520
+   antenna diodes                 6,289     6,447     9,142     6,690
+   nets over the ratio after      12        13        16        10
+   overflow                       18        4         28        8
+   ============================== ========= ========= ========= =========
+
+Without buffer removal (27b) the merge path read -0.09 ns, and the read
+address into the banks (class 5) became the worst class. Diodes before
+timing repair (27c) did not keep the repair's result: the full global
+route after repair changed the routes, so a second antenna round put in
+2,694 more diodes on 607 nets, and setup ended worse than in run 27. That
+order was dropped. With the shared gates cloned (27d) the path no longer
+crossed the array and every class but the read address met.
+
+The clones and the setup repair without buffer removal went into the flow
+together, with the east taps of runs/clock_east.rst, in commit 92ca3e1.
+Trial 27d kept buffer removal, so the two changes were not measured
+together before run 29.
+
+3. Open
+=======
+
+* The estimate still reads far-pin slew on long met1 and met2 nets 20 to
+  45% low against extraction, and the capture clock 0.19 ns late. The
+  wire model was not fitted again.
+* Each trial's antenna round after repair changed setup by up to 0.7 ns
+  on the stage's own figures; its diodes and rerouted nets were not
+  compared path by path.
+* On run 27's routed database, 207 of the 547 sign-off slew pins lie
+  behind ``buf_4`` channel buffers driving long nets (16 nets), and 331
+  are diode pins. The ECO stage repairs slew with a 10% margin on the
+  extracted parasitics (runs/eco_converge.rst, section 9).
