@@ -98,5 +98,6 @@ script.
    27c  work tree  GRT trial    -1.06 †          -3.11 †      +0.053      28        -     -             global_route_setup.rst
    27d  work tree  GRT trial    -0.08 †          -0.14 †      +0.059      8         -     -             global_route_setup.rst
    27e  work tree  CTS trial    +0.016           -            +0.076      -         -     -             clock_east.rst
+   27e  work tree  GRT trial    -0.35 †          -1.10 †      +0.077      20        -     -             clock_east.rst
    27   b430649    GRT, again   -0.88 †          -3.74 †      +0.051      18        -     -             global_route_setup.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================

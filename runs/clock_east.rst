@@ -82,6 +82,12 @@ was read with ``scripts/check_clock_tree.tcl`` on the placement estimate
    setup / hold at the stage      +0.020 / +0.059  +0.016 / +0.076
    ============================== ================ ================
 
+At its global-routing stage, timed on the saved database under the
+functional SDC as sign-off reads it with the routing estimate at ss, the
+trial read setup -0.35 ns (TNS -1.10 ns, worst ``u_bank4.rd_addr_q[8]``)
+against run 27's -0.88 ns (TNS -3.74 ns) read the same way, with 20
+overflows against 18 and hold +0.077 ns at the stage.
+
 The groups and the west sinks did not move. On run 27's databases the
 placement estimate read the skew about 0.1 ns lower than extraction and
 the west gated taps 0.11 ns late, so about 0.7 ns of skew is expected
