@@ -100,4 +100,10 @@ script.
    27e  work tree  CTS trial    +0.016           -            +0.076      -         -     -             clock_east.rst
    27e  work tree  GRT trial    -0.35 †          -1.10 †      +0.077      20        -     -             clock_east.rst
    27   b430649    GRT, again   -0.88 †          -3.74 †      +0.051      18        -     -             global_route_setup.rst
+   27f  work tree  GRT trial    -0.66 †          -2.92 †      +0.052      4         -     -             global_route_setup.rst
+   28   73d1dbb    detail route -                -            -           -         0     2,989,442*    eco_converge.rst
+   28   73d1dbb    ECO          -0.435 (repair)  -0.9         -           -         -     -             eco_converge.rst
+   29   92ca3e1    place        -0.36            -            +0.122      -         -     2,889,930*    global_route_setup.rst
+   29   92ca3e1    clock tree   -0.081           -            +0.049      -         -     2,960,076*    clock_east.rst
+   29   92ca3e1    global route -0.81 †          -1.33 †      +0.062      5         -     2,986,147*    global_route_setup.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================

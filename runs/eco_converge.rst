@@ -397,3 +397,48 @@ nets took 554 diodes; 1,907 changed nets (540 on cut met1 pins) and
 49,390, 20,814, 16,550, 4,688, 1,946, 1,029, 736, 499, 394, 283. The stage,
 the final stage and the chain's sign-off had not ended when this was
 written, so run 27 has no sign-off of the chain.
+
+9. Fourth attempt: every wire taken up, the block routed on its guides
+======================================================================
+
+Every reroute that kept the wires of unchanged nets stopped short of zero
+markers: with guides on the changed nets only, 2,270 markers after ten
+passes (section 5); with a zone of kept nets round the changes, 9 after
+thirty passes on run 26 (section 8) and 35 after thirteen on run 27, whose
+ECO was still routing when its session ended. A full route of the block
+from its global routes has reached zero in 15 to 23 passes in every run
+since run 19. So the ECO stage now takes up every signal wire after its
+repair and routes the whole block again on its guides, as the
+detailed-routing stage does: unchanged nets keep the guides of the
+global-routing stage, and the nets that the repair changed get new ones
+from the incremental global router. Routed from the same guides, the
+unchanged nets are expected to take about the same wires as before, so the
+repair's view of them should hold. The code that rerouted nets on cut met1
+pins and drew the zone is gone, since no kept route is left.
+
+The stage also repairs slew with the global-routing stage's 10% margin in
+place of none. On run 27's extraction this took the merge into bank 4's
+write data from -1.517 ns to -0.793 ns before setup repair, because the
+register's D pin had sat at 0.73 ns of slew, just under the limit, with a
+setup time of 1.16 ns.
+
+Trial 27a ran the new ``flow/eco.tcl`` on run 27's routed database and
+SPEFs at 6 threads, in a build folder of its own:
+
+.. code-block:: none
+
+   [INFO RSZ-0034] Found 328 slew violations.
+   [INFO RSZ-0036] Found 6 capacitance violations.
+   [INFO RSZ-0039] Resized 224 instances.
+   [INFO RSZ-0038] Inserted 103 buffers in 173 nets.
+         0* |  0 |  0 | 0 | 0 | 0 | +0.0% | -0.793 | -74.5 | -2.5 | 7 | u_bank4.wr_data_q\[14\]$_DFFE_PP_/D
+      final |  0 | 26 | 0 | 3 | 1 | +0.0% | -0.435 | -73.5 | -0.9 | 3 | u_bank4.wr_data_q\[14\]$_DFFE_PP_/D
+   [INFO ANT-0002] Found 148 net violations.
+   [INFO GRT-0015] Inserted 598 diodes.
+   eco: 2221 nets changed, 704 cells added, 1359 cells changed
+   eco: wires taken up on 47121 nets, 0 nets of two or more pins without guides
+
+Every net of two or more pins had a guide, so the router had the whole
+block to route. The trial's first pass ended at 56,853 markers (run 27's
+detailed route: 55,190); it was stopped there to free the machine, since
+run 28 carries the same script through the chain.

@@ -110,7 +110,62 @@ together, with the east taps of runs/clock_east.rst, in commit 92ca3e1.
 Trial 27d kept buffer removal, so the two changes were not measured
 together before run 29.
 
-3. Open
+3. Antennas after detailed routing
+==================================
+
+Run 27's routed database broke the antenna ratio on 140 nets (157 pins),
+every one a partial side-area ratio against 400 on met1 to met3, where the
+global-routing stage's repair had left 12. Sign-off's antenna report of
+that database is the same list. Of the 140, 136 passed on the global
+routes after repair. The detailed wires carry no more metal than the
+global routes (met1 0.82, met2 0.84, met3 0.94 of the global length on
+these nets), and under 1% of them run the wrong way. The misses come from
+how the wires join:
+
+.. table:: Pins over the ratio after detailed routing, run 27
+
+   ================================================ =======
+   cause                                            pins
+   ================================================ =======
+   the gate reaches its driver only through the     82
+   next layer up, so the driver's diffusion that
+   the global-route check counted no longer
+   protects it
+   a longer lower-layer run at the gate than the    70
+   global route showed, the layer change made at
+   the far end; 4 of these nets lost the global
+   route's jumper to met4
+   other                                            5
+   ================================================ =======
+
+A larger ratio margin does not reach these pins. Repair with a 60% margin
+on run 27's global routes, in a session of its own without saving, added
+13,532 diodes and 3,120 jumpers and touched only 46 of the 140 nets. A
+repair on the routed wires sees both causes; the ECO stage makes it ahead
+of its reroute (runs/eco_converge.rst, section 9).
+
+Trial 27f ran the stage of 27b with ``repair_antennas -diode_only``, so
+that no jumper is left for the detailed router to drop. It put in 8,170
+diodes and left 22 nets over the ratio on the global routes (27b: 6,447
+diodes, about 1,200 jumpers, 13 nets), and read setup -0.66 ns (TNS -2.92
+ns) against 27b's -0.47 ns. Its detailed routing was stopped in its first
+pass to free the machine for runs 28 and 29, so its antenna count after
+routing was not measured.
+
+4. Run 29
+=========
+
+Run 29 (commit 92ca3e1, ``make -k -j2 THREADS=8 signoff`` from a clean
+clone) carries the clones, the repair without buffer removal and the east
+taps. Its placement differs from run 27's from global placement on. Its
+global-routing stage read -0.81 ns (TNS -1.33 ns) on sign-off's view of the
+estimate, worst ``u_bank0.rd_addr_q[5]``; the merge into bank 4's write
+data read -0.13 ns. The worst path ends in a buf_12 driving 0.463 pF of a
+channel net and a buf_4 channel buffer that takes 1.53 ns at its far end:
+the stage repairs slew before its final global route and its diodes, and
+not after them.
+
+5. Open
 =======
 
 * The estimate still reads far-pin slew on long met1 and met2 nets 20 to
