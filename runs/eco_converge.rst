@@ -442,3 +442,91 @@ Every net of two or more pins had a guide, so the router had the whole
 block to route. The trial's first pass ended at 56,853 markers (run 27's
 detailed route: 55,190); it was stopped there to free the machine, since
 run 28 carries the same script through the chain.
+
+Run 28 (commit 73d1dbb, ``make -k -j2 THREADS=8 signoff`` from a clean
+clone in an empty build folder) reproduced run 27 up to detailed routing,
+whose database came out byte for byte the same, and its ECO stage made the
+same repair as trial 27a. Its reroute, at 8 threads on a machine shared
+with run 29, reached zero markers in its 17th pass, against the 15th of
+the detailed-routing stage:
+
+.. table:: Markers per pass, run 28's detailed route and its ECO reroute
+
+   ========== ============================== ==============================
+   passes     detailed route                 ECO reroute
+   ========== ============================== ==============================
+   0 to 4     55,190  29,933  27,866         56,853  32,073  29,766
+              5,752  1,656                   6,862  2,327
+   5 to 9     749  480  387  322  214        1,166  863  603  430  314
+   10 to 14   92  7  4  4  0 (end)           208  131  26  5  5
+   15 to 16   -                              5  0 (end)
+   ========== ============================== ==============================
+
+The reroute took 81 minutes (6.2 CPU hours). After it, 86 nets broke the
+antenna ratio (90 pins), against 140 after the detailed-routing stage and
+148 found by the ECO before its 598 diodes. Cell and macro area rose from
+2,989,442 to 2,992,264 um2.
+
+Trial 28a put diodes on run 28's ECO database for the 86 nets that remained
+(``repair_antennas -iterations 1 -ratio_margin 30``: 369 diodes) and routed
+again only the 230 nets that they joined, with the wires of all others kept
+and their guides cleared, at 4 threads. Its first pass stopped at once, on
+the fault of section 2:
+
+.. code-block:: none
+
+   [ERROR DRT-1231] Pin u_row_table1.g_entry\[95\].g_used.entry_q\[4\]$_DFF_PN0_/RESET_B does not have access point
+
+A patch that keeps the other wires must therefore take up the nets on cut
+met1 pins too, as section 2 did, and that larger patch converged slowly in
+section 5. It was not tried again here. The antennas left after the ECO's
+reroute stay open.
+
+Run 28's sign-off, from the same make run, read the final database made
+from ``8_eco.odb``:
+
+.. code-block:: none
+
+   OPEN  antenna      0 of 1 items passed, 670 s
+   OPEN  electrical   7 of 19 items passed, 763 s
+   OPEN  slack        47 of 48 items passed, 770 s
+   PASS  routing      6 of 6 items passed, 932 s
+   FAIL  clocks       20 of 22 items passed, 1016 s
+   PASS  lvs          10 of 10 items passed, 1752 s
+   PASS  drc          3 of 3 items passed, 2728 s
+   SIGNOFF FAIL molfetta_tdi (not signed off): 24 passed; failed: clocks;
+   open: antenna, slack, electrical, record
+
+.. table:: Run 27's routed database and run 28 after its ECO, sign-off
+
+   ================================== ===================== =====================
+   figure                             before the ECO        after the ECO
+                                      (run 27, routed)      (run 28)
+   ================================== ===================== =====================
+   setup, func, ss                    -1.517 ns, 11 ends    -1.974 ns, 9 ends
+   setup TNS, func, ss                -5.906 ns             -4.174 ns
+   hold, worst                        met                   +0.030 ns
+   nets over the antenna ratio        140                   86
+   slew pins over 0.75 ns, ss         547                   115
+   capacitance pins over, ss          3                     4
+   clock pins over 150 ps, tt         0                     7 (152.7 ps)
+   DRC, LVS, routing                  clean                 clean
+   ================================== ===================== =====================
+
+The worst path after the ECO runs through a buffer that the ECO itself put
+in:
+
+.. code-block:: none
+
+   Startpoint: u_reader.addr_entry_q[3]$_DFF_P_
+   Endpoint: u_bank4.rd_addr_q[7]$_DFFE_PP_
+     1  180.6475  3.3131  2.4857  15.1258 ^ wire6903/X (sky130_fd_sc_hd__clkbuf_1)
+     1   25.4465  0.1866  1.2286  16.3544 ^ channel_buf_123/X (sky130_fd_sc_hd__buf_4)
+                                 -1.9736   slack (VIOLATED)
+
+The stage's slew repair inserts buffers on nets that the SPEF does not
+cover, and OpenROAD then reads them without wire (``EST-0027 no estimated
+parasitics``), so it chose a clkbuf_1 for what became a 180.6 fF net.
+Section 6 met the same fault with ``wire5519``. The repair's -0.435 ns
+thus did not hold after the reroute. The 7 clock pins over 150 ps are row-table registers whose
+cluster nets were routed again. Neither fault was fixed in this session.
