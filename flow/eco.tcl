@@ -20,7 +20,11 @@ set_parasitics_model
 set block [ord::get_db_block]
 
 # Each corner reads the SPEF extracted with its own rules. The nets that
-# repair changes get global-routing estimates.
+# repair changes get global-routing estimates, which needs the estimate
+# made first: without it they were read without wire (EST-0027), and slew
+# repair put a clkbuf_1 on what became a 180.6 fF net, the worst path of
+# run 28 after the reroute (3.31 ns of slew).
+estimate_parasitics -global_routing
 foreach corner {slow fast} {
     read_spef -corner $corner [file join $build_dir 8_detail_route_$corner.spef]
 }
@@ -55,7 +59,9 @@ global_route -start_incremental
 # which gave its sedfxtp a setup time of 1.16 ns (run 27: -1.517 ns; with
 # the margin, -0.793 ns before setup repair).
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+# Buffer removal merges nets that the incremental router does not hold
+# (GRT-0013 in trial 28b)
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
 
 # Only new and resized cells move in legalization

@@ -105,6 +105,7 @@ script.
    28   73d1dbb    ECO          -0.435 (repair)  -0.9         -           -         0     2,992,264*    eco_converge.rst
    28   73d1dbb    sign-off     -1.974           -4.174       +0.030      -         0     -             eco_converge.rst
    28a  work tree  ECO trial    stopped          -            -           -         -     -             eco_converge.rst
+   28b  work tree  ECO trial    -0.888 (repair)  -1.9         -           -         -     -             eco_converge.rst
    29   92ca3e1    place        -0.36            -            +0.122      -         -     2,889,930*    global_route_setup.rst
    29   92ca3e1    clock tree   -0.081           -            +0.049      -         -     2,960,076*    clock_east.rst
    29   92ca3e1    global route -0.81 †          -1.33 †      +0.062      5         -     2,986,147*    global_route_setup.rst

@@ -530,3 +530,20 @@ parasitics``), so it chose a clkbuf_1 for what became a 180.6 fF net.
 Section 6 met the same fault with ``wire5519``. The repair's -0.435 ns
 thus did not hold after the reroute. The 7 clock pins over 150 ps are row-table registers whose
 cluster nets were routed again. Neither fault was fixed in this session.
+
+Trial 28b repeated the ECO's repair on run 28's routed database and SPEFs
+at 4 threads, stopping before the reroute, with ``estimate_parasitics
+-global_routing`` called ahead of ``read_spef``. The extracted figures were
+unchanged (-1.517 ns), so the SPEF still annotates every routed net, and
+no EST-0027 was given. Slew repair put in 155 buffers (103 before), and
+``wire6903`` became a buf_16 instead of a clkbuf_1. Setup repair then
+stopped on its first buffer removal:
+
+.. code-block:: none
+
+   [ERROR GRT-0013] Net net6657 is not present in FastRouteCore structures when trying to merge with net net6656
+
+With ``-skip_buffer_removal`` it ran through and read -0.888 ns on 3
+endpoints against the old wires, where the script of run 28 had read
+-0.435 ns on nets without wire. Both changes are in ``flow/eco.tcl`` since
+this record; neither has been through a reroute and extraction.
