@@ -109,4 +109,7 @@ script.
    29   92ca3e1    place        -0.36            -            +0.122      -         -     2,889,930*    global_route_setup.rst
    29   92ca3e1    clock tree   -0.081           -            +0.049      -         -     2,960,076*    clock_east.rst
    29   92ca3e1    global route -0.81 †          -1.33 †      +0.062      5         -     2,986,147*    global_route_setup.rst
+   29   92ca3e1    detail route -                -            -           -         0     -             global_route_setup.rst
+   29   92ca3e1    ECO          +0.005 (repair)  0.0          +0.029      -         0     2,989,065*    global_route_setup.rst
+   29   92ca3e1    sign-off     -0.142           -0.261       -0.008      -         0     -             global_route_setup.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================

@@ -99,5 +99,27 @@ once extracted.
 * The macro-clock group's early side at ``macro_clock_p0w`` (3.363 ns
   extracted, 3.559 ns mean on the estimate) is not changed by this fix;
   the group spans 0.532 ns extracted against a 0.50 ns window.
-* Nothing of this trial was routed or extracted. Run 29 carries the change
-  through the chain.
+* The loop group, within its window in run 28, lay 0.262 ns below its
+  target in run 29.
+
+5. Run 29
+=========
+
+Run 29 (commit 92ca3e1) carried the change through the chain, with the
+region clones of runs/global_route_setup.rst. On its placement no east
+band reached 0.30 pF (0.160 to 0.266 pF), so none was cut, and the east
+taps read 3.49 to 3.71 ns at the tree stage. Its check-clock on the final
+database with the slow hand-off SPEF:
+
+.. code-block:: none
+
+   FAIL group/macro_clock            432 sinks, 3.230 to 3.874 ns, worst 0.420 ns from 3.65
+   PASS group/read_capture           264 sinks, 3.402 to 3.542 ns, worst 0.092 ns from 3.45
+   FAIL group/loop                   57 sinks, 3.288 to 3.363 ns, worst 0.262 ns from 3.55
+   PASS tree/insertion               3.874 ns at u_bank5.wr_data_q[30]$_DFFE_PP_/CLK, shortest 2.878 ns
+   PASS tree/skew_others             0.790 ns over 7987 sinks, 2.878 to 3.667 ns
+
+Insertion fell from 4.165 ns (run 28) to 3.874 ns and skew outside the
+groups from 1.190 to 0.790 ns, 0.01 ns inside its limit. Sign-off's clock
+items all passed (clock-pin slew 137.5 ps at tt, port-register skew
+0.392 ns).

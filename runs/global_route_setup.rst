@@ -165,6 +165,40 @@ channel net and a buf_4 channel buffer that takes 1.53 ns at its far end:
 the stage repairs slew before its final global route and its diodes, and
 not after them.
 
+Its detailed routing reached zero markers in 13 passes, and its ECO stage
+read -0.782 ns on the extracted parasitics (run 28: -1.517 ns), repaired
+to +0.005 ns against the old wires and routed the block again to zero
+markers in 14 passes. Its sign-off ended SIGNOFF OPEN:
+
+.. code-block:: none
+
+   OPEN  slack        45 of 48 items passed, 712 s
+   PASS  clocks       22 of 22 items passed, 934 s
+   PASS  drc          3 of 3 items passed, 2592 s
+   SIGNOFF OPEN molfetta_tdi (not signed off): 25 passed; open: antenna,
+   slack, electrical, record
+
+.. table:: Sign-off of runs 28 and 29
+
+   ================================== ===================== =====================
+   figure                             run 28 (73d1dbb)      run 29 (92ca3e1)
+   ================================== ===================== =====================
+   setup, func, ss                    -1.974 ns, 9 ends     -0.142 ns, 3 ends
+   setup TNS, func, ss                -4.174 ns             -0.261 ns
+   hold, ff                           +0.030 ns             -0.008 ns, 9 ends
+   nets over the antenna ratio        86                    98
+   slew pins over 0.75 ns, ss         115                   66
+   capacitance pins over, ss          4                     5
+   clock pins over 150 ps, tt         7                     0 (137.5 ps)
+   power, tt                          133.6 mW              132.7 mW
+   ================================== ===================== =====================
+
+The worst setup path of run 29 runs from ``u_reader.gr_pipe`` to the
+reader's ``addr_entry_q[4]``; the merge into the banks' write data no
+longer appears among the misses. The hold misses are the ``in_csi``
+inputs into the demapper's skid registers at ff (-0.008 ns), which the
+ECO's hold repair had read as met on the old wires.
+
 5. Open
 =======
 
