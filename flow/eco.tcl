@@ -62,7 +62,9 @@ repair_design -slew_margin 10 -cap_margin 10
 # Buffer removal merges nets that the incremental router does not hold
 # (GRT-0013 in trial 28b)
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
+# The flow's hold margin covers the reroute: with 0.02 ns, nine input paths
+# into the demapper that repair read as met missed by 8 ps after it (run 29)
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 
 # Only new and resized cells move in legalization
 set held {}
