@@ -123,3 +123,45 @@ Insertion fell from 4.165 ns (run 28) to 3.874 ns and skew outside the
 groups from 1.190 to 0.790 ns, 0.01 ns inside its limit. Sign-off's clock
 items all passed (clock-pin slew 137.5 ps at tt, port-register skew
 0.392 ns).
+
+6. Groups after run 29
+======================
+
+Run 29's final database was read with its slow SPEF against the tree
+stage's placement estimate, tap by tap, in sessions of their own outside
+the chain. Only the south-margin macro-clock taps and the loop fall early
+enough to leave their windows:
+
+.. table:: Run 29, tap means, placement estimate against extraction (ns)
+
+   ================= ===== ========== =========== ========
+   tap               pads  estimate   extracted   change
+   ================= ===== ========== =========== ========
+   macro_clock_p0e   4     3.637      3.374       -0.263
+   macro_clock_p0w   4     3.559      3.292       -0.267
+   macro_clock_p4e   0     3.786      3.655       -0.131
+   macro_clock_p4w   0     3.697      3.635       -0.063
+   loop              2     3.423      3.320       -0.104
+   other groups' taps      -          -           -0.02 to +0.05
+   ================= ===== ========== =========== ========
+
+Most of the loss lies ahead of the pads: the estimate reads the pin's net
+at 0.230 pF against 0.166 extracted and the south-margin branch's at 0.348
+against 0.285, so ``clk_trunk_pin`` and ``clk_branch_margin_south`` are
+0.07 and 0.12 ns faster than the pads were counted against. The pad loop
+also stops on the mean alone, with 0.15 ns of tolerance, which left
+``macro_clock_p0w``'s earliest sink 0.006 ns inside its window on the
+estimate. The same early west-low branch makes ``west_1`` early, and the
+worst setup path of run 29 (``u_reader.gr_pipe``, tap ``west_4``, to
+``addr_entry_q[4]``, tap ``west_1``) has 0.66 ns of launch-over-capture
+skew; without it the path has +0.52 ns.
+
+A correction of the estimate per branch in the pad loop (south margin
+-0.265 ns, west south -0.10 ns), a group tolerance of 0.10 ns on the mean
+with the earliest sink held within 0.15 ns, and a limit on the latest
+sink were worked out from these figures. Timed by adding a pad's 0.215 ns
+to the taps on the extracted database, the macro-clock group would span
+3.519 to 3.874 ns and the loop 3.503 to 3.578 ns. A pad on ``west_1``
+alone would fix the ``gr_pipe`` path but break ``addr_ring_base_q[2]`` to
+``u_bank2.rd_addr_q[4]`` (-0.174 ns). None of this is in the flow yet,
+and hold was not checked for it.
