@@ -134,16 +134,16 @@ enough to leave their windows:
 
 .. table:: Run 29, tap means, placement estimate against extraction (ns)
 
-   ================= ===== ========== =========== ========
+   ================= ===== ========== =========== ===============
    tap               pads  estimate   extracted   change
-   ================= ===== ========== =========== ========
+   ================= ===== ========== =========== ===============
    macro_clock_p0e   4     3.637      3.374       -0.263
    macro_clock_p0w   4     3.559      3.292       -0.267
    macro_clock_p4e   0     3.786      3.655       -0.131
    macro_clock_p4w   0     3.697      3.635       -0.063
    loop              2     3.423      3.320       -0.104
-   other groups' taps      -          -           -0.02 to +0.05
-   ================= ===== ========== =========== ========
+   other group taps  -     -          -           -0.02 to +0.05
+   ================= ===== ========== =========== ===============
 
 Most of the loss lies ahead of the pads: the estimate reads the pin's net
 at 0.230 pF against 0.166 extracted and the south-margin branch's at 0.348
