@@ -64,7 +64,7 @@ $(STAMPS)/place.sum: $(STAMPS)/gpl.sum FORCE
 	$(call stamp,place,flow/place.tcl flow/channel_buffers.tcl constraints/func.sdc $(STAMPS)/gpl.sum)
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
-	$(call stamp,cts,flow/cts.tcl flow/skew_schedule.tcl constraints/func.sdc $(STAMPS)/place.sum)
+	$(call stamp,cts,flow/cts.tcl flow/skew_schedule.tcl flow/tap_calibration.tcl constraints/func.sdc $(STAMPS)/place.sum)
 
 $(STAMPS)/shift_hold.sum: $(STAMPS)/cts.sum FORCE
 	$(call stamp,shift_hold,flow/shift_hold.tcl constraints/shift.sdc $(STAMPS)/cts.sum)
@@ -254,7 +254,7 @@ $(HANDOFF)/molfetta_tdi.gds: $(BUILD_DIR)/9_final.gds
 NETLIST    ?= $(BUILD_DIR)/9_final.v
 FINAL_SPEF ?= $(BUILD_DIR)/handoff/molfetta_tdi_slow.spef
 
-.PHONY: signoff signoff-run own-checks scan-shift reset-xprop check-clock check-hold check-schedule
+.PHONY: test-calibration signoff signoff-run own-checks scan-shift reset-xprop check-clock check-hold check-schedule
 
 # Run with make -k, so that every check runs whatever fails before it
 signoff: signoff-run views-handoff own-checks
@@ -300,7 +300,16 @@ CI_DIR         = build/ci
 .PHONY: test test-function test-model test-early
 
 # The landing checks: function, model, flow to global placement, early sign-off
-test: test-function test-model ci test-early
+test: test-function test-model test-calibration ci test-early
+
+# The tap calibration on two small dumps, and its failure on an unread line
+test-calibration:
+	@mkdir -p $(BUILD_DIR)
+	python3 scripts/tap_calibration.py tests/cases/tap_estimate.txt tests/cases/tap_extracted.txt "test case" > $(BUILD_DIR)/tap_calibration_test.tcl
+	grep -Eq '^ +loop +\+0\.100$$' $(BUILD_DIR)/tap_calibration_test.tcl
+	grep -Eq '^ +macro_clock_p0e +-0\.250$$' $(BUILD_DIR)/tap_calibration_test.tcl
+	if python3 scripts/tap_calibration.py tests/cases/tap_unread.txt tests/cases/tap_extracted.txt "test case" > /dev/null; then \
+	    echo "test-calibration: an unread dump line passed"; exit 1; fi
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function

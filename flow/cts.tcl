@@ -663,13 +663,20 @@ proc tap_latency {tap} {
     set sum 0.0
     set count 0
     set worst 0.0
+    set earliest 1e9
     foreach pin [tap_pins $tap] {
         set arrival [get_property $pin arrival_max_rise]
         set sum [expr {$sum + $arrival}]
         set worst [expr {max($worst, $arrival)}]
+        set earliest [expr {min($earliest, $arrival)}]
         incr count
     }
-    list [expr {$sum / $count}] $worst
+    list [expr {$sum / $count}] $worst $earliest
+}
+
+proc tap_in_group {tap} {
+    regexp {^(.+)_p[0-9][we]$} $tap -> tap
+    dict exists $::skew_groups $tap
 }
 
 proc tap_target {tap} {
@@ -678,23 +685,49 @@ proc tap_target {tap} {
     return $::ordinary_target
 }
 
-# Each early tap gets delay cells ahead of it until its mean is within a
-# quarter of a pad's delay of its target; the trunk cannot make a tap earlier.
+# The tap calibration: per tap of a scheduled group, the extracted mean
+# latency at ss minus the mean on this stage's estimate, from an earlier
+# chain run. The estimate errs on the trunk and branch nets: run 29's
+# south-margin macro taps were 0.26 ns earlier extracted than padded for,
+# and the loop 0.10 ns (runs/clock_east.rst, section 6). Each group tap is
+# padded against its target less that shift. Ordinary taps are not: they
+# met their skew bound in run 29, and a pad on west_1 alone broke a path
+# into bank 2's read address (-0.174 ns).
+source [file join [file dirname [info script]] tap_calibration.tcl]
+proc tap_aim {tap} {
+    set aim [tap_target $tap]
+    if {[dict exists $::tap_calibration $tap]} { set aim [expr {$aim - [dict get $::tap_calibration $tap]}] }
+    return $aim
+}
+
+# Each early tap of a group gets delay cells ahead of it until its mean is
+# within the pad tolerance of its aim and its earliest sink within the early
+# tolerance, unless a pad would take its latest sink past the aim by more
+# than the late tolerance; an ordinary tap, until its mean is within the
+# ordinary tolerance of its target. The trunk cannot make a tap earlier.
 set pads 0
 dict for {tap net} $tap_nets {
     lassign [dict get $tap_at $tap] x y
-    set target [tap_target $tap]
+    set aim [tap_aim $tap]
+    set pad_delay 0.0
     for {set round 0} {$round < 12} {incr round} {
-        lassign [tap_latency $tap] mean worst
-        if {$mean >= $target - $pad_tolerance} break
+        lassign [tap_latency $tap] mean worst earliest
+        if {![tap_in_group $tap]} {
+            if {$mean >= $aim - $ordinary_tolerance} break
+        } else {
+            if {$mean >= $aim - $pad_tolerance && $earliest >= $aim - $early_tolerance} break
+            if {$worst + $pad_delay > $aim + $late_tolerance} break
+        }
         insert_buffer -buffer_cell $pad_master -load_pins [list [get_pins clk_tap_$tap/A]] \
             -location [list $x [expr {$y + 5.44 * ($round + 1)}]] \
             -buffer_name clk_pad_${tap}_$round -net_name clk_pad_${tap}_${round}_out
         incr pads
         estimate_parasitics -placement
+        set pad_delay [expr {[lindex [tap_latency $tap] 0] - $mean}]
     }
-    lassign [tap_latency $tap] mean worst
-    puts [format "cts: tap %-12s target %.3f mean %.3f latest %.3f" $tap $target $mean $worst]
+    lassign [tap_latency $tap] mean worst earliest
+    puts [format "cts: tap %-16s target %.3f aim %.3f mean %.3f earliest %.3f latest %.3f" \
+        $tap [tap_target $tap] $aim $mean $earliest $worst]
 }
 puts "cts: $pads schedule pads"
 

@@ -20,9 +20,17 @@ set latency_limit   4.00
 # reach 3.62 to 3.86 ns unpadded.
 set ordinary_target 3.40
 
-# Delay cells are added ahead of a tap until its mean latency is this close
-# to its target
-set pad_tolerance   0.15
+# Delay cells are added ahead of a group's tap until its mean latency is
+# this close to its aim (the target less the tap calibration, flow/cts.tcl)
+# and its earliest sink this close, and not when a pad would take its latest
+# sink this far past the aim. With 0.15 on the mean alone run 29's
+# macro_clock_p0w ended with a sink 0.006 ns inside its window on the
+# estimate. An ordinary tap is padded until its mean is within the ordinary
+# tolerance of its target.
+set ordinary_tolerance 0.15
+set pad_tolerance   0.10
+set early_tolerance 0.15
+set late_tolerance  0.20
 
 # =============================================================================
 # Groups

@@ -112,4 +112,6 @@ script.
    29   92ca3e1    detail route -                -            -           -         0     -             global_route_setup.rst
    29   92ca3e1    ECO          +0.005 (repair)  0.0          +0.029      -         0     2,989,065*    global_route_setup.rst
    29   92ca3e1    sign-off     -0.142           -0.261       -0.008      -         0     -             global_route_setup.rst
+   29a  work tree  CTS trial    -0.015           -            +0.049      -         -     2,960,287*    clock_east.rst
+   29a  work tree  GRT trial    -0.396 †         -51.58 †     +0.059      -         -     -             clock_east.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================

@@ -165,3 +165,75 @@ to the taps on the extracted database, the macro-clock group would span
 alone would fix the ``gr_pipe`` path but break ``addr_ring_base_q[2]`` to
 ``u_bank2.rd_addr_q[4]`` (-0.174 ns). None of this is in the flow yet,
 and hold was not checked for it.
+
+7. Tap calibration in the flow (trial 29a)
+==========================================
+
+The pad loop of ``flow/cts.tcl`` now pads each tap of a scheduled group
+against its aim: the group's target less the tap's calibration, the mean
+extracted latency at ss minus the mean on the tree stage's placement
+estimate. ``scripts/tap_latency.tcl`` dumps the latency of every group sink
+with its tap, once from ``6_cts.odb`` on the estimate and once from
+``9_final.odb`` on the sign-off slow SPEF, and
+``scripts/tap_calibration.py`` writes the differences per tap to
+``flow/tap_calibration.tcl`` (generated, with its source run named in its
+header). ``make test-calibration`` runs the script on two small dumps and
+on a dump with an unread line, which must fail. The table now in the flow
+comes from run 29:
+
+.. table:: Tap calibration from run 29 (ns, extracted minus estimate)
+
+   ================= ========== ================= ==========
+   tap               shift      tap               shift
+   ================= ========== ================= ==========
+   macro_clock_p0e   -0.263     macro_clock_p4e   -0.131
+   macro_clock_p0w   -0.267     macro_clock_p4w   -0.063
+   macro_clock_p1e   +0.006     macro_clock_p3e   +0.007
+   macro_clock_p1w   +0.032     macro_clock_p3w   +0.045
+   macro_clock_p2e   -0.021     read_capture_p1e  +0.042
+   macro_clock_p2w   +0.049     read_capture_p1w  +0.066
+   loop              -0.104     read_capture_p3e  +0.022
+   read_capture_p3w  +0.011
+   ================= ========== ================= ==========
+
+A group tap stops taking pads once its mean is within 0.10 ns of its aim
+(``pad_tolerance``, 0.15 before) and its earliest sink within 0.15 ns
+(``early_tolerance``), and takes none that would put its latest sink more
+than 0.20 ns past its aim (``late_tolerance``). Ordinary taps keep the old
+rule (their mean within 0.15 ns of 3.40 ns) and get no calibration: they
+met their skew bound in run 29, and a pad on ``west_1`` alone broke a path
+into bank 2's read address (section 6).
+
+Trial 29a ran the tree, shift-hold and global-routing stages of the work
+tree on run 29's ``5_place.odb`` (run 30's is the same database) at 3
+threads, in a build folder of its own. The tree stage's log, against run
+29's:
+
+.. table:: Trial 29a, tree stage, group taps on the estimate (ns)
+
+   ================= ======= ====== ====== ======== ============= ====================
+   tap               aim     pads   mean   earliest run 29 mean   expected extracted
+   ================= ======= ====== ====== ======== ============= ====================
+   macro_clock_p0e   3.913   5      3.869  3.805    3.648         3.606 (3.54 to 3.64)
+   macro_clock_p0w   3.917   6      4.001  3.948    3.559         3.734 (3.68 to 3.77)
+   macro_clock_p3e   3.643   3      3.722  3.712    3.501         3.729
+   loop              3.654   3      3.676  3.642    3.455         3.572 (3.54 to 3.62)
+   ================= ======= ====== ====== ======== ============= ====================
+
+"Expected extracted" is the estimate plus the tap's calibration; it was not
+measured, since no chain run has been made with the calibration. The other
+group taps took the same pads as in run 29. In all, 65 schedule pads (run
+29: 60). The tree stage's own slack went from -0.081 to -0.015 ns.
+
+At global routing, the functional SDC as sign-off reads it on the
+global-routing estimate (the † figures of runs/README.rst) gave -0.396 ns
+(run 29: -0.810 ns) but a TNS of -51.58 ns (run 29: -1.33 ns) on 381
+endpoints, 370 of them from ``u_fifo.w_req`` into the reader. That is not
+the clocks: on the worst of them (to ``u_reader.queue_q[0][10]``) launch
+and capture latencies are within 0.04 ns of run 29's, and the data path
+is 0.40 ns longer, almost all of it at ``channel_buf_0``, whose net the
+global router took round a longer way (0.334 pF against 0.170 pF in run
+29; the ``wire3519`` repeater behind it 1.065 ns against 0.522 ns). The
+five extra pads and the trial's thread count move cells and routes enough
+to change that one detour; the channel nets' routing is not held, which is
+open.
