@@ -60,6 +60,21 @@ set_timing_derate -late  1.10 -cell_delay $sram
 set_max_transition 0.75 [current_design]
 
 # =============================================================================
+# Early budgets of the inputs in the flow
+# =============================================================================
+
+# Each input is timed against the register nearest the mean clock arrival,
+# and which register that is moves with the session's corners and
+# parasitics. At ff, run 30's sign-off took a row-table register whose early
+# arrival is 1.102 ns, a fast-only session on the hand-off SPEF one at
+# 1.000 ns, and the flow's two-corner session bank 5's wr_data_q[24] at
+# 1.313 ns; in_csi[2] to the demapper read -0.008, -0.110 and +0.203 ns of
+# hold. The flow's repair sets ::port_hold_margin, so that it times the
+# inputs' early budgets that much earlier than sign-off does. Sign-off never
+# sets it.
+set input_hold [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0}]
+
+# =============================================================================
 # Cell input stream (cell_clk)
 # =============================================================================
 
@@ -67,7 +82,7 @@ set cell_clk_outside [expr {0.45 * 12.152}]
 set cell_inputs [get_ports {in_valid in_i[*] in_q[*] in_csi[*] in_sym_start in_frame_start}]
 
 set_input_delay  -max $cell_clk_outside {*}[at_mean_arrival cell_clk] $cell_inputs
-set_input_delay  -min 0                 {*}[at_mean_arrival cell_clk] $cell_inputs
+set_input_delay  -min $input_hold       {*}[at_mean_arrival cell_clk] $cell_inputs
 set_output_delay -max $cell_clk_outside {*}[at_mean_arrival cell_clk] [get_ports in_ready]
 set_output_delay -min 0                 {*}[at_mean_arrival cell_clk] [get_ports in_ready]
 
@@ -79,7 +94,7 @@ set fec_clk_outside [expr {0.40 * 10.416}]
 set stream_outputs [get_ports {out_valid out_pipe out_i[*] out_q[*] out_block_start}]
 
 set_input_delay  -max $fec_clk_outside {*}[at_mean_arrival fec_clk] [get_ports out_ready]
-set_input_delay  -min 0                {*}[at_mean_arrival fec_clk] [get_ports out_ready]
+set_input_delay  -min $input_hold      {*}[at_mean_arrival fec_clk] [get_ports out_ready]
 set_output_delay -max $fec_clk_outside {*}[at_mean_arrival fec_clk] $stream_outputs
 set_output_delay -min 0                {*}[at_mean_arrival fec_clk] $stream_outputs
 
@@ -92,7 +107,7 @@ set apb_inputs  [get_ports {paddr[*] psel penable pwrite pwdata[*] pstrb[*] ppro
 set apb_outputs [get_ports {prdata[*] pready pslverr irq}]
 
 set_input_delay  -max $pclk_outside {*}[at_mean_arrival pclk] $apb_inputs
-set_input_delay  -min 0             {*}[at_mean_arrival pclk] $apb_inputs
+set_input_delay  -min $input_hold   {*}[at_mean_arrival pclk] $apb_inputs
 set_output_delay -max $pclk_outside {*}[at_mean_arrival pclk] $apb_outputs
 set_output_delay -min 0             {*}[at_mean_arrival pclk] $apb_outputs
 

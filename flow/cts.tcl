@@ -640,6 +640,7 @@ detailed_placement
 
 # Post-tree constraints: port budgets follow the built tree
 set ::clock_tree_built 1
+set ::port_hold_margin $flow_port_hold_margin
 read_sdc [file join $project_root constraints func.sdc]
 estimate_parasitics -placement
 

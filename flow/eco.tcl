@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 # a worst endpoint of -1.928 ns that sign-off does not time). Shift-mode hold
 # was repaired after the clock trees.
 set ::test_controls_free 0
+set ::port_hold_margin $flow_port_hold_margin
 read_sdc [file join $project_root constraints func.sdc]
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
 set_parasitics_model

@@ -53,6 +53,10 @@ set place_density      0.45
 set max_fanout         24
 set setup_margin       0.05
 set hold_margin        0.05
+# The inputs' early budgets in the flow's repair lie this much before
+# sign-off's, which picks their reference register one corner a run
+# (constraints/func.sdc)
+set flow_port_hold_margin 0.35
 
 # Global routing
 # The fitted wire model still read cell_clk setup 0.34 ns better than
@@ -96,6 +100,7 @@ proc read_constraints {} {
     global project_root
 
     set ::test_controls_free 1
+    set ::port_hold_margin $::flow_port_hold_margin
     read_sdc [file join $project_root constraints func.sdc]
 
     # Probe cells carry metal on every layer up to met5, and lpflow cells

@@ -547,3 +547,49 @@ With ``-skip_buffer_removal`` it ran through and read -0.888 ns on 3
 endpoints against the old wires, where the script of run 28 had read
 -0.435 ns on nets without wire. Both changes are in ``flow/eco.tcl`` since
 this record; neither has been through a reroute and extraction.
+
+10. Fifth attempt: a patch on the ECO's reroute (trials 29b and 29c)
+====================================================================
+
+Run 29's sign-off left 98 antenna nets, 66 slew pins and 5 capacitance
+pins after the ECO's reroute. Of the 98 nets, 74 held no diode: their
+wires broke the rule only once the reroute had drawn them. The other 24
+held diodes that the router had joined through an upper layer; the worst,
+``net3274`` into ``channel_buf_1074/A``, carries 19 diodes and still reads
+a met1 side-area ratio of 521.9 against 400 (the met1 piece on the gate
+reaches no diode), and ``repair_antennas`` leaves such nets alone
+(GRT-0243). The trials below were a stage after the ECO, in a work tree,
+on a copy of run 29's ``8_eco.odb`` with its own slow and fast extraction
+(one minute each), at 4 threads. The script kept every other wire, routed
+again the changed nets, the nets on cut met1 pins (section 2) and, in
+trial 29b only, the nets whose diodes had not served, and cleared the
+guides of all kept nets (section 1).
+
+Trial 29b repaired first on that extraction (``repair_design`` with the
+10% margins: 75 cells resized, 73 buffers in 98 nets; setup +0.004 ns on
+the old wires after 3 resizes; 4 hold buffers), then put in 420 diodes
+for the 100 nets found. It stopped at first on RSZ-0074 (a channel net
+whose guides reach only some of its pins after the ECO's reroute), so the
+new nets are estimated from placement. It routed 1,940 nets again (1,405
+changed, 518 on cut met1 pins), and the markers fell from 18,370 after the
+first pass to 348 after the eighth, falling 3 to 5% a pass from the fifth.
+Trial 29c left the repair out (418 diodes, 782 nets): 13,007 markers after
+the first pass, 140 after the eighth. In both, a second try that took up
+only the nets named in the markers, with all others held, got worse
+(29b: 455 markers after eight passes on 196 nets; 29c: 400 after five on
+82), and both were stopped.
+
+In trial 29c, 122 of the 140 markers lie in one square of 100 x 200 um at
+x = 2,400 to 2,500 um, y = 400 to 600 um, among the channel nets and the
+three nets that carry 11 to 19 diodes each round their channel buffers
+(``net3274``, ``net3266``, ``net3827``). Global routing's five antenna
+rounds keep adding diodes to a net whose violation lies on the gate's
+met1 piece, which no diode joined through an upper layer can cure, and
+the pile leaves no room for the patch's diodes and wires there. Neither
+the patch nor its script is in the flow.
+
+Trial 29d takes the other course that sign-off's notes describe for
+routed blocks: the ECO's reroute, then ``repair_antennas`` and a plain
+``detailed_route`` in the same session, up to three times, so that the
+router works in its own incremental mode. It runs from run 29's
+``8_eco_placed.odb`` at 4 threads.
