@@ -593,3 +593,52 @@ routed blocks: the ECO's reroute, then ``repair_antennas`` and a plain
 ``detailed_route`` in the same session, up to three times, so that the
 router works in its own incremental mode. It runs from run 29's
 ``8_eco_placed.odb`` at 4 threads.
+
+11. Run 30: the ECO's estimate, buffers kept and the hold margin
+================================================================
+
+Run 30 is ``make -k -j2 THREADS=8 signoff`` from a clean clone of commit
+f269bb3 in a build folder that began empty. Its stages up to detailed
+routing had the same inputs as run 29's, and its ``8_detail_route.odb`` is
+byte for byte run 29's. Its ECO stage had the three changes that this
+record gives under section 9: the routing estimate made before the SPEFs
+are read, setup repair without buffer removal, and hold repaired with a
+0.05 ns margin.
+
+.. table:: Runs 29 and 30, ECO stage and sign-off
+
+   ====================================== ======================= =======================
+   item                                   run 29 (92ca3e1)        run 30 (f269bb3)
+   ====================================== ======================= =======================
+   extracted before repair, setup / hold  -0.782 / -0.019 ns      -0.782 / -0.019 ns
+   slew repair                            -                       205 resized, 161
+                                                                  buffers in 162 nets
+   setup after repair, old wires          +0.005 ns               +0.012 ns
+   hold after repair, old wires           +0.029 ns               +0.050 ns (6 buffers)
+   antenna nets before the ECO's diodes   -                       130 (620 diodes)
+   reroute passes to zero markers         14                      14
+   sign-off setup at ss (func)            -0.142 ns, 3 endpoints  -0.129 ns, 3 endpoints
+   sign-off hold at ff (both modes)       -0.008 ns, 9 endpoints  -0.008 ns, 9 endpoints
+   antenna nets                           98                      68
+   slew pins over 0.75 ns at ss / tt      66 / 36                 1 / 0
+   capacitance pins over at ss            5                       0
+   clock-pin slew at tt                   137.5 ps                138.1 ps
+   ====================================== ======================= =======================
+
+Repair with wire on the nets it creates left one slew pin
+(``wire3270/A``, 0.868 ns) where run 29 had 66 and took away every
+capacitance miss, bank 4's ``dout1[12]`` (210.8 fF in run 29) among them.
+That net's two pins lie 12 um apart, but its global route runs east along
+met1 to x = 2,532 um and back on met3, some 850 um, through the square
+where trial 29c's markers gathered; the detour is still in the global
+route and was not looked into further.
+
+The worst setup path now runs from ``u_bank5.cap_data[12]`` (tap
+``read_capture_p1e``, 3.523 ns) to ``u_bank4.wr_data_q[12]``, whose tap
+``macro_clock_p0e`` reaches it at 3.072 ns against the group's target of
+3.65 ns. The tap calibration in the tree stage (runs/clock_east.rst,
+section 7) gives that tap one more pad, about 0.2 ns once extracted.
+
+The hold miss is unchanged to the picosecond: the ECO's repair read the
+paths as met against another reference register than sign-off's. The
+cause and the flow's fix are in runs/port_hold.rst.
