@@ -159,8 +159,39 @@ detailed_route \
     -drc_report_iter_step 10 \
     -verbose 1
 
-check_antennas -report_file $antenna_report
 if {![design_is_routed]} { error "eco: unrouted nets remain" }
+
+# Antenna rounds on the reroute's wires, in the same session: diodes, then
+# a plain detailed route, which starts from the routed block. The reroute
+# leaves nets that break the ratio only on their new wires (run 29: 98, 74
+# of them without a diode), and a patch that kept the other wires from a
+# fresh session did not converge (runs/eco_converge.rst, section 10). In the
+# same session, on run 29's databases, the first round put in 418 diodes,
+# began at 13,774 markers (the reroute itself at 53,843), reached zero in
+# 14 passes and left 18 nets over the ratio (trial 29d).
+set antenna_rounds 3
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set found [check_antennas -report_file [file join $build_dir 8_eco_antennas_$round.rpt]]
+    puts "eco: antenna round $round, $found nets over the ratio"
+    if {$found == 0} break
+    repair_antennas -iterations 1 -ratio_margin 30
+    check_placement -verbose
+    global_connect
+    detailed_route \
+        -output_drc [file join $build_dir 8_eco_drc_$round.rpt] \
+        -or_seed 1 \
+        -droute_end_iter 40 \
+        -drc_report_iter_step 10 \
+        -verbose 1
+    if {![design_is_routed]} { error "eco: unrouted nets remain after antenna round $round" }
+    # The router leaves what it could not mend in the database; sign-off's
+    # DRC judges it, and the count is logged here
+    set channel [open [file join $build_dir 8_eco_drc_$round.rpt]]
+    set markers [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    puts "eco: antenna round $round, $markers markers left"
+}
+check_antennas -report_file $antenna_report
 
 # =============================================================================
 # Reports

@@ -120,4 +120,7 @@ script.
    30   f269bb3    detail route -                -            -           -         0     -             eco_converge.rst
    30   f269bb3    ECO          +0.012 (repair)  -            +0.050      -         0     2,990,280*    eco_converge.rst
    30   f269bb3    sign-off     -0.129           -0.204       -0.008      -         0     -             eco_converge.rst
+   31   069a3a6    place        -0.36            -            -0.228      -         -     -             port_hold.rst
+   31   069a3a6    clock tree   -0.015           -            +0.051      -         -     2,961,138*    clock_east.rst
+   31   069a3a6    global route -0.621 †         -126.64 †    +0.056      0         -     2,987,884*    clock_east.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================

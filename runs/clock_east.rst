@@ -237,3 +237,36 @@ global router took round a longer way (0.334 pF against 0.170 pF in run
 five extra pads and the trial's thread count move cells and routes enough
 to change that one detour; the channel nets' routing is not held, which is
 open.
+
+8. Run 31, up to global routing
+===============================
+
+Run 31 is ``make -k -j2 THREADS=8 detail-route`` from a clean clone of
+commit 069a3a6 (the tap calibration and the inputs' hold margin of
+runs/port_hold.rst) in a build folder that began empty. Its tree stage
+padded the taps exactly as trial 29a did (65 pads, the same means) and
+read -0.015 ns of setup; with the inputs' early budgets 0.35 ns earlier
+it put in 93 hold buffers (run 30: 5) and read +0.051 ns of hold at the
+flow's margin. Global routing read -0.621 ns on the stage's own figures
+(runs 29 and 30: -0.81) and ended with no overflow (run 29: 5). The
+functional SDC as sign-off reads it, on the saved database's global
+routes, gave -0.621 ns with a TNS of -126.64 ns (run 29: -0.810 and
+-1.33 ns).
+
+As in trial 29a, the TNS comes from ``u_fifo.w_req`` into the reader
+(-0.45 to -0.48 ns on some hundreds of endpoints, against -0.03 ns or
+better in run 29). Both launch and capture clocks are within 0.04 ns of
+run 29's; the loss is again at ``channel_buf_0``, whose net now carries
+0.400 pF (run 29: 0.170 pF). Its driver moved 1.8 um and its load not at
+all, but its global route went from 14 guides straight along the south
+margin (x = 1,711 to 2,443 um, y = 469 to 490 um) to 70 guides that climb
+to y = 1,000 um and reach x = 2,574 um. The driver stands at x = 2,430 um,
+y = 484 um, in the square where trial 29c's patch markers gathered, the
+ECO's antenna piles stand and bank 4's ``dout1[12]`` makes its 850 um
+detour (runs/eco_converge.rst, sections 10 and 11): the mouth of the south
+margin at the east column's edge is congested, and small changes to
+placement move which nets global routing sends round it. That mouth, not
+the clock schedule, is the cause to fix next; soft blockages over channel
+mouths are the remedy that sign-off's notes give for such overflow, and
+none was tried here. Run 31's detailed route was still running when this
+record was written.

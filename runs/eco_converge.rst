@@ -588,11 +588,8 @@ met1 piece, which no diode joined through an upper layer can cure, and
 the pile leaves no room for the patch's diodes and wires there. Neither
 the patch nor its script is in the flow.
 
-Trial 29d takes the other course that sign-off's notes describe for
-routed blocks: the ECO's reroute, then ``repair_antennas`` and a plain
-``detailed_route`` in the same session, up to three times, so that the
-router works in its own incremental mode. It runs from run 29's
-``8_eco_placed.odb`` at 4 threads.
+Trial 29d took the other course that sign-off's notes describe for
+routed blocks; section 12 gives it.
 
 11. Run 30: the ECO's estimate, buffers kept and the hold margin
 ================================================================
@@ -642,3 +639,38 @@ section 7) gives that tap one more pad, about 0.2 ns once extracted.
 The hold miss is unchanged to the picosecond: the ECO's repair read the
 paths as met against another reference register than sign-off's. The
 cause and the flow's fix are in runs/port_hold.rst.
+
+12. Antenna rounds in the ECO's own session (trial 29d)
+=======================================================
+
+Trial 29d ran, at 4 threads and in a build folder of its own, the ECO's
+reroute of run 29 again from its ``8_eco_placed.odb`` (the legalized
+database with every signal wire taken up), and then, in the same session,
+up to three rounds of ``repair_antennas -iterations 1 -ratio_margin 30``
+and a plain ``detailed_route`` with the reroute's arguments, checking
+antennas after each. Its script was a work-tree copy of the steps; the
+same rounds are now in ``flow/eco.tcl``, after the reroute.
+
+The reroute itself gave the same database as run 29's (the same size, the
+same 98 nets over the ratio). Each plain detailed route read the whole
+block again, with its guides, but began from the routed wires:
+
+.. table:: Trial 29d, antenna rounds after the ECO's reroute
+
+   ======== ======== ============== ======= ============== =========
+   round    diodes   markers,       passes  markers at end nets over
+                     first pass                            the ratio
+   ======== ======== ============== ======= ============== =========
+   reroute  -        53,843         14      0              98
+   1        418      13,774         14      0              18
+   2        62       2,225          12      0              6
+   3        10       798            running 86 (5th pass)  -
+   ======== ======== ============== ======= ============== =========
+
+The first round took 37 minutes at 4 threads, with two other runs on the
+machine. The third was still running when this record was written, so
+whether it routes clean is not known. A round that ends with markers
+leaves them in the database, where only sign-off's DRC would show them;
+the stage logs each round's count. Timing, slew and capacitance after the rounds were not measured;
+the diodes add load to the nets they join, and the wires that the rounds
+moved are not those that the ECO's repair was judged on.

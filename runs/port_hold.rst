@@ -65,3 +65,14 @@ hold endpoint of the session -0.279 ns, which the repair stages now mend;
 the inputs' setup slack at ss stays above 4 ns. No chain run has been made
 with the margin, so the hold buffers it adds and sign-off's figure with
 them are not measured.
+
+4. Run 31, up to global routing
+===============================
+
+Run 31 (commit 069a3a6, ``make -k -j2 THREADS=8 detail-route`` from a
+clean clone) carries the margin. Placement, which repairs no hold, read
+-0.228 ns of hold at ff (run 30: +0.122 ns): the inputs' paths against
+their earlier budget. The tree stage's hold repair put in 93 buffers (run
+30: 5) and read +0.051 ns; global routing read +0.056 ns. Sign-off's
+figure with these buffers needs a run to sign-off, which has not been
+made.
