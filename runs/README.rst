@@ -116,6 +116,7 @@ script.
    29a  work tree  GRT trial    -0.396 †         -51.58 †     +0.059      -         -     -             clock_east.rst
    29b  work tree  ECO trial    stopped          -            -           -         348   -             eco_converge.rst
    29c  work tree  ECO trial    stopped          -            -           -         140   -             eco_converge.rst
+   29d  work tree  ECO trial    -                -            -           -         0     -             eco_converge.rst
    30   f269bb3    global route -0.81            -            +0.062      5         -     2,986,147*    eco_converge.rst
    30   f269bb3    detail route -                -            -           -         0     -             eco_converge.rst
    30   f269bb3    ECO          +0.012 (repair)  -            +0.050      -         0     2,990,280*    eco_converge.rst
