@@ -664,13 +664,13 @@ block again, with its guides, but began from the routed wires:
    reroute  -        53,843         14      0              98
    1        418      13,774         14      0              18
    2        62       2,225          12      0              6
-   3        10       798            running 86 (5th pass)  -
+   3        10       798            12      0              3
    ======== ======== ============== ======= ============== =========
 
 The first round took 37 minutes at 4 threads, with two other runs on the
-machine. The third was still running when this record was written, so
-whether it routes clean is not known. A round that ends with markers
-leaves them in the database, where only sign-off's DRC would show them;
-the stage logs each round's count. Timing, slew and capacitance after the rounds were not measured;
+machine, and the third 40 minutes with a detailed route of run 31 beside
+it. Three nets remain after the three rounds that the stage allows. A
+round that ends with markers leaves them in the database, where only
+sign-off's DRC would show them; the stage logs each round's count. Timing, slew and capacitance after the rounds were not measured;
 the diodes add load to the nets they join, and the wires that the rounds
 moved are not those that the ECO's repair was judged on.
