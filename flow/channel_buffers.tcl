@@ -235,19 +235,23 @@ proc split_net {net} {
     set driver_zone [zone_of $driver_x $driver_y]
 
     # Driver in a channel: every load outside that channel segment moves to
-    # a junction at the segment's end nearer to those loads
+    # a junction at the end of the segment that gives it the shorter path.
+    # One end for all of them, chosen by their mean, sent the read data of
+    # each bank to the column gap and back along its channel to the read
+    # mux, since its merge loads lie in the west region (run 31: 128 nets).
     if {![is_column $driver_zone]} {
-        set outside {}
-        set sum 0
+        lassign [segment_columns $driver_zone] first second
+        array unset ends
         foreach load $loads {
             lassign [term_xy $load] x y
-            if {[zone_of $x $y] ne $driver_zone} { lappend outside $load; incr sum $x }
+            if {[zone_of $x $y] eq $driver_zone} continue
+            set via_first [expr {abs($driver_x - $column_x($first)) + abs($x - $column_x($first))}]
+            set via_second [expr {abs($driver_x - $column_x($second)) + abs($x - $column_x($second))}]
+            lappend ends([expr {$via_first <= $via_second ? $first : $second}]) $load
         }
-        if {![llength $outside]} return
-        set mean [expr {$sum / [llength $outside]}]
-        lassign [segment_columns $driver_zone] first second
-        set column [expr {abs($mean - $column_x($first)) <= abs($mean - $column_x($second)) ? $first : $second}]
-        junction $net $outside $column [string range $driver_zone 0 end-1]
+        foreach column [lsort [array names ends]] {
+            junction $net $ends($column) $column [string range $driver_zone 0 end-1]
+        }
         return
     }
 

@@ -20,6 +20,45 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
 }
 
+# =============================================================================
+# High-fanout trees over their loads
+# =============================================================================
+
+# A tree buffer costs the same wirelength anywhere between its driver and
+# its loads, and the global placer drew the scan stage's trees towards their
+# roots: in run 31, 70 scan_en leaf buffers stood in the west region and fed
+# flops in the east region across both macro columns. Each buffer goes to
+# the load nearest the middle of its loads, leaves first, and legalization
+# finds it a site there.
+proc medoid {points} {
+    set best ""
+    set best_sum 0
+    foreach point $points {
+        lassign $point x y
+        set sum 0
+        foreach other $points { set sum [expr {$sum + abs($x - [lindex $other 0]) + abs($y - [lindex $other 1])}] }
+        if {$best eq "" || $sum < $best_sum} { set best $point; set best_sum $sum }
+    }
+    return $best
+}
+
+set tree_buffers {}
+foreach inst [$block getInsts] {
+    if {[regexp {_tree(\d+)_\d+$} [$inst getName] -> level]} { lappend tree_buffers [list $inst $level] }
+}
+foreach entry [lsort -integer -index 1 $tree_buffers] {
+    set inst [lindex $entry 0]
+    set points {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {![llength $points]} continue
+    $inst setLocation {*}[medoid $points]
+}
+puts "place: [llength $tree_buffers] tree buffers moved over their loads"
+
 # Fanout is limited in the flow only, so that the high-fanout nets
 # (scan_en, resets) are split by clustering before slew repair
 set_max_fanout $max_fanout [current_design]
