@@ -19,8 +19,8 @@ together, the flow's scan_en and reset recovery paths included. Hold
 marked **** is sign-off's worst, in shift mode at ss; func meets hold.
 A trial on an earlier run's databases carries that run's number. Slack
 marked † is the functional SDC as sign-off reads it (test controls at 0)
-on the global-routing estimate, read from the saved database by one
-script.
+on the stage's estimate (the global routes where the stage has them),
+read from the saved database by one script.
 
 .. table:: Runs
 
@@ -124,4 +124,8 @@ script.
    31   069a3a6    place        -0.36            -            -0.228      -         -     -             port_hold.rst
    31   069a3a6    clock tree   -0.015           -            +0.051      -         -     2,961,138*    clock_east.rst
    31   069a3a6    global route -0.621 †         -126.64 †    +0.056      0         -     2,987,884*    clock_east.rst
+   31   069a3a6    detail route -                -            -           -         0     2,987,884*    channel_mouth.rst
+   31a  d117ec6    place trial  -0.22 †          -8.37 †      -0.228      -         -     2,884,205*    channel_mouth.rst
+   31a  d117ec6    CTS trial    -0.07 †          -0.10 †      +0.050      -         -     2,954,349*    channel_mouth.rst
+   31a  d117ec6    GRT trial    -0.04 †          -0.14 †      +0.035      0         -     2,970,205*    channel_mouth.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================

@@ -1,0 +1,131 @@
+.. ===========================================================================
+.. channel_mouth.rst
+.. Junction buffers and tree buffers at the channel mouths
+.. ===========================================================================
+
+==================================================
+Junction and tree buffers at the channel mouths
+==================================================
+
+1. The miss
+===========
+
+Run 31 (commit 069a3a6) read -0.621 ns with a TNS of -126.64 ns on
+sign-off's view of its global routes, against -0.810 and -1.33 ns in run
+29 (runs/clock_east.rst, section 8). The TNS came from ``channel_net_0``,
+which global routing sent some 500 um round a congested square at x =
+2,413 to 2,500 um, y = 450 to 545 um. Earlier records call that square
+the mouth of the south margin. It is the east mouth of the channel
+between banks 4 and 5 (channel 1 below), where the channel opens into the
+east region. The same square holds the piles of global routing's antenna
+diodes and the ECO's unconverged patches (runs/eco_converge.rst, section
+10).
+
+2. Cause
+========
+
+Each figure here was read from run 31's databases (``5_place.odb`` and
+``7_global_route.odb``) by small OpenROAD scripts outside the flow. The
+square held 176 junction buffers of ``flow/channel_buffers.tcl`` and 590
+antenna diodes (1,476 um\ :sup:`2` of diodes in 8,265 um\ :sup:`2`, part
+of it macro). The diodes sat on long nets with a single load, 10 to 23 on
+each, for example:
+
+.. code-block:: none
+
+   23 diodes  net3275  wire3276/X (1593,497) -> channel_buf_1072/A (2445,495)
+   20 diodes  net3891  load_slew3892/X (1667,497) -> channel_buf_1288/A (2426,492)
+
+The junction buffers at the east mouths were classed by the register
+that drives them, through any buffers. The table below gives the classes
+for channel 1 and channel 3 (between banks 6 and 7), from ``5_place.odb``.
+
+.. table:: Junction buffers at two east mouths, run 31's placement, by driving register
+
+   ========================================= ========= =========
+   driver                                    channel 1 channel 3
+   ========================================= ========= =========
+   scan_en tree buffers in the west region   35        14
+   read capture of the west banks, crossing  64        64
+   read capture of the east banks, direct    32        32
+   read capture of the east banks, U-turn    32        32
+   other                                     13        5
+   ========================================= ========= =========
+
+Two faults of the flow put most of them there:
+
+* The scan stage builds the high-fanout trees (scan_en, the synchronized
+  resets) with each buffer at the middle of its loads. A buffer's
+  wirelength is the same anywhere between its driver and its loads, and
+  the global placer drew them towards the roots in the west region:
+  ``scan_en_tree0_524`` stood at (2,755, 751) in ``4_scan.odb``, beside
+  its 16 FIFO flops, and at (933, 651) in ``5_1_global_place.odb``. 70
+  leaf buffers in the west region fed flops in the east region across
+  both macro columns, each as a net of its own through a channel.
+* Half of each bank's 32 read-capture registers also feed the writer's
+  merge in the west region. ``channel_buffers.tcl`` sent all the loads
+  outside a channel segment to the one end nearer their mean x, which for
+  these nets is the column gap: ``u_bank4.cap_data[10]`` at x = 2,136 um
+  ran west to the gap at 1,645 um and back east along the same channel to
+  the read mux at 2,424 um. 128 nets made that U-turn, each some 800 um of
+  met3 with one buffer input at its end.
+
+3. Fix
+======
+
+The place stage (``flow/place.tcl``) moves every tree buffer to the load
+nearest the middle of its loads before the channel split, leaves first,
+so that each level follows the one below it; legalization then finds it a
+site. ``channel_buffers.tcl`` sends each load outside a channel segment to
+the end that gives it the shorter path, so that a net with loads on both
+sides gets a junction at each end.
+
+4. Figures
+==========
+
+Trial 31a (trial M in the message of commit d117ec6) ran the place,
+tree, shift-hold and global-routing stages of that commit's flow at 6
+threads from run 31's ``5_1_global_place.odb``.
+The functional figures were read with scan_en and test_mode held at 0, as
+sign-off times them. The stage logs print the worst path with them free,
+which in trial 31a is scan_en to the scan-enable pins of bank 3's write
+registers (-3.01 ns at placement), a path timed at sign-off only in the
+shift mode at 25 MHz.
+
+.. table:: Run 31 and trial 31a, on the same global placement
+
+   ================================================= ================== ================
+   figure                                            run 31             trial 31a
+   ================================================= ================== ================
+   junction buffers                                  1,692              1,505
+   of them at channel 1's east mouth                 176                145
+   placement, functional setup (ideal clocks)        -0.36 ns           -0.22 ns
+   placement, functional TNS                         -61.73 ns          -8.37 ns
+   clock tree, functional setup                      -0.01 ns           -0.07 ns
+   clock tree, hold buffers                          93                 100
+   global route, first pass: wire, overflow          7.18 m, 14         6.60 m, 0
+   global route after repair: wire, overflow         7.06 m, 0          6.61 m, 0
+   diodes from global routing's antenna repair       6,174              588
+   nets over the antenna ratio after that repair     8                  1
+   diodes in the mouth square                        590                303
+   sign-off's view of the routes: setup, TNS         -0.621, -126.64 ns -0.04, -0.14 ns
+   pins over 0.75 ns slew, diodes aside; worst       182; 1.65 ns       121; 0.97 ns
+   ================================================= ================== ================
+
+5. Open
+=======
+
+The 64 read-capture nets of the west banks still cross the east column
+through channels 1 and 3 to the read mux, some 600 um of met3 from the
+gap junction to the mouth, and global routing still puts 11 to 18 diodes
+on some of them at the mouth. The mouth's guides stay near the capacity
+of met1 and met2 (up to 24 and 22 nets in a gcell of 6.9 um). The trial
+was not routed or extracted.
+
+Run 31's detailed route ended with no markers and 142 nets over the
+antenna ratio. Run 32 takes it on from there with commit 00ec777's ECO
+stage (the same stamps as a whole chain from that commit at 8 threads).
+Run 33 is ``make -k -j2 THREADS=8 signoff`` in a clean clone of commit
+d117ec6, in a build folder holding run 31's databases up to global
+placement, whose inputs that commit does not change; from the place stage
+on it is the whole chain.
