@@ -90,7 +90,9 @@ The functional figures were read with scan_en and test_mode held at 0, as
 sign-off times them. The stage logs print the worst path with them free,
 which in trial 31a is scan_en to the scan-enable pins of bank 3's write
 registers (-3.01 ns at placement), a path timed at sign-off only in the
-shift mode at 25 MHz.
+shift mode at 25 MHz. The message of commit d117ec6 gives 588 diodes for
+the trial; that was the sum of the last three of the repair's five rounds,
+and the five inserted 4,624.
 
 .. table:: Run 31 and trial 31a, on the same global placement
 
@@ -105,7 +107,8 @@ shift mode at 25 MHz.
    clock tree, hold buffers                          93                 100
    global route, first pass: wire, overflow          7.18 m, 14         6.60 m, 0
    global route after repair: wire, overflow         7.06 m, 0          6.61 m, 0
-   diodes from global routing's antenna repair       6,174              588
+   nets over the antenna ratio before that repair    960                910
+   diodes from global routing's antenna repair       6,174              4,624
    nets over the antenna ratio after that repair     8                  1
    diodes in the mouth square                        590                303
    sign-off's view of the routes: setup, TNS         -0.621, -126.64 ns -0.04, -0.14 ns
