@@ -270,3 +270,40 @@ the clock schedule, is the cause to fix next; soft blockages over channel
 mouths are the remedy that sign-off's notes give for such overflow, and
 none was tried here. Run 31's detailed route was still running when this
 record was written.
+
+9. Run 32: the calibrated tree, extracted
+=========================================
+
+Run 32 (runs/eco_converge.rst, section 13) is the chain of commit 00ec777
+from run 31's tree, padded with the calibration of section 7. The
+project's check (``make check-clock``) on its final database and
+hand-off SPEF of the slow corner:
+
+.. code-block:: none
+
+   PASS group/macro_clock            432 sinks, 3.556 to 3.893 ns, worst 0.243 ns from 3.65
+   PASS group/read_capture           264 sinks, 3.461 to 3.597 ns, worst 0.147 ns from 3.45
+   PASS group/loop                   57 sinks, 3.563 to 3.652 ns, worst 0.102 ns from 3.55
+   PASS tree/insertion               3.893 ns at u_bank5.wr_data_q[30]$_DFFE_PP_/CLK, shortest 2.910 ns
+   FAIL tree/skew_others             0.827 ns over 7987 sinks, 2.910 to 3.736 ns
+
+The calibration brought every group into its window (run 30: the macro
+clock 0.419 ns and the loop 0.266 ns below). The ordinary sinks missed
+their window by 0.027 ns, between two taps that the calibration leaves
+alone. The latest, at 3.736 ns, are the FIFO and decompressor registers of
+``east_6``, which hangs from ``clk_trunk_2`` at the trunk's end, five
+buffers from the port with 0.55 to 0.71 ns in each trunk buffer (run 30:
+3.652 ns). The earliest, at 2.910 ns, are reader registers of ``west_1``,
+which the tree stage padded once to 3.251 ns on its estimate, 0.34 ns
+later than extracted. A pad on ``west_1`` would close the window, but
+delays the reader's launch into the banks' read addresses, which failed
+setup by 0.22 ns in this run (section 6 gives -0.174 ns for such a pad,
+timed on run 29's extracted database).
+
+Run 33 (commit d117ec6) has the same tree estimates. The same check on
+its detailed route, with the ECO's extraction at ss, met all eight items
+(macro clock 3.449 to 3.817 ns, worst 0.201 ns; skew outside the groups
+0.774 ns, 2.901 to 3.674 ns); its final figures come from its own
+sign-off. The ECO moved run 32's figures by up to 0.04 ns between the
+detailed route and the final database (skew outside the groups 0.835 ns
+before it, 0.827 ns after).

@@ -674,3 +674,35 @@ round that ends with markers leaves them in the database, where only
 sign-off's DRC would show them; the stage logs each round's count. Timing, slew and capacitance after the rounds were not measured;
 the diodes add load to the nets they join, and the wires that the rounds
 moved are not those that the ECO's repair was judged on.
+
+13. Run 32: the antenna rounds in the chain
+===========================================
+
+Run 32 is run 31's build folder carried on with ``make -k -j2 THREADS=8
+signoff`` in a clean clone of commit 00ec777, whose ECO stage has the
+rounds of section 12. Every stamp up to detailed routing matched, so from
+the ECO on it is the chain of that commit; its placement is run 31's, with
+the congested channel mouth of runs/channel_mouth.rst.
+
+.. table:: Run 32's ECO stage, antenna nets and markers
+
+   ======== ======== ============== ======= ============== =========
+   step     diodes   markers,       passes  markers at end nets over
+                     first pass                            the ratio
+   ======== ======== ============== ======= ============== =========
+   repair   560      -              -       -              137
+   reroute  -        59,435         12      0              107
+   round 1  414      14,260         14      0              17
+   round 2  63       2,563          13      0              3
+   round 3  12       590            9       0              2
+   ======== ======== ============== ======= ============== =========
+
+The stage took two hours at 8 threads on 7 cores. Sign-off found the same
+2 nets (``net1475`` on met3 at ``_27925_/B``, ratio 529.1 against 400, and
+``net5972`` on met2 at a row-table clock gate), against 68 in run 30.
+Each round's repair printed ``[WARNING GRT-0243] Unable to repair
+antennas on net with diodes.``: a net that already carries diodes gets no
+more, so the nets left at the end are those whose earlier diodes did not
+suffice, and further rounds of the same repair are not expected to take
+them (not tried). Sign-off's other figures for run 32 are in
+runs/clock_east.rst (section 9) and the runs table.

@@ -76,3 +76,16 @@ their earlier budget. The tree stage's hold repair put in 93 buffers (run
 30: 5) and read +0.051 ns; global routing read +0.056 ns. Sign-off's
 figure with these buffers needs a run to sign-off, which has not been
 made.
+
+5. Run 32, to sign-off
+======================
+
+Run 32 (run 31 carried on with commit 00ec777's ECO stage,
+runs/eco_converge.rst, section 13) met hold at sign-off in both modes and
+at every corner. The worst was +0.009 ns in shift mode at ff (a FIFO
+pointer into its synchronizer); func read +0.054 ns at ff, between reader
+registers (run 30: -0.008 ns in both, on the ``in_csi`` paths). The
+report's 20 func paths at ff hold no data input; its input ports are the
+three resets into their synchronizers. The own hold-area
+check counted 220 hold buffers, 0.34% of the standard-cell area (run 30:
+0.19%).
