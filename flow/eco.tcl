@@ -61,11 +61,16 @@ global_route -start_incremental
 # the margin, -0.793 ns before setup repair).
 repair_design -slew_margin 10 -cap_margin 10
 # Buffer removal merges nets that the incremental router does not hold
-# (GRT-0013 in trial 28b)
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
+# (GRT-0013 in trial 28b). Setup is repaired 0.10 ns past zero, since the
+# reroute and the antenna rounds that follow take slack off the repaired
+# paths: run 33's repair left every endpoint at +0.014 ns or more, and
+# sign-off read -0.029 ns; run 30's repair +0.012 ns, sign-off -0.129 ns.
+# Hold repair keeps the same margin.
+set eco_setup_margin 0.10
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 # The flow's hold margin covers the reroute: with 0.02 ns, nine input paths
 # into the demapper that repair read as met missed by 8 ps after it (run 29)
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 
 # Only new and resized cells move in legalization
 set held {}

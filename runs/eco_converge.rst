@@ -706,3 +706,27 @@ more, so the nets left at the end are those whose earlier diodes did not
 suffice, and further rounds of the same repair are not expected to take
 them (not tried). Sign-off's other figures for run 32 are in
 runs/clock_east.rst (section 9) and the runs table.
+
+14. Run 33: no antenna net left
+===============================
+
+Run 33 (commit d117ec6, runs/channel_mouth.rst) has the same ECO stage as
+run 32 on the placement without the congested channel mouth.
+
+.. table:: Run 33's ECO stage, antenna nets and markers
+
+   ======== ======== ============== ======= ============== =========
+   step     diodes   markers,       passes  markers at end nets over
+                     first pass                            the ratio
+   ======== ======== ============== ======= ============== =========
+   repair   484      -              -       -              140
+   reroute  -        56,206         12      0              83
+   round 1  305      11,127         9       0              7
+   round 2  65       1,399          8       0              2
+   round 3  7        185            4       0              0
+   ======== ======== ============== ======= ============== =========
+
+The stage read -0.082 ns of setup on the detailed route's extraction
+(run 32: -0.765 ns). Slew and capacitance repair resized 156 cells and put
+in 91 buffers, setup repair ended at +0.014 ns, and hold repair put in 10
+buffers.
