@@ -55,8 +55,12 @@ proc port_figures {same_clock} {
                     if {$same_clock && $launch ne $capture} continue
 
                     set points [get_property $path points]
+                    # A port among the points gives the cells on its net, which
+                    # since run 32 can be a hold buffer and a diode together
                     foreach point $points {
-                        set cells [get_cells -quiet -of_objects [get_property $point pin]]
+                        set pin [get_property $point pin]
+                        if {[string first / [get_full_name $pin]] < 0} continue
+                        set cells [get_cells -quiet -of_objects $pin]
                         if {[llength $cells] && [string match sky130_sram_* [get_property $cells ref_name]]} {
                             lappend sram $name
                             break
