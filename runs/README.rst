@@ -130,4 +130,10 @@ read from the saved database by one script.
    31a  d117ec6    GRT trial    -0.04 †          -0.14 †      +0.035      0         -     2,970,205*    channel_mouth.rst
    32   00ec777    ECO          0.000 (repair)   -            +0.054      -         0     2,992,954*    eco_converge.rst
    32   00ec777    sign-off     -0.235           -0.502       +0.009      -         0     -             eco_converge.rst
+   33   d117ec6    place        -0.22 †          -8.37 †      -0.228      -         -     2,884,205*    channel_mouth.rst
+   33   d117ec6    clock tree   -0.07 †          -0.10 †      +0.050      -         -     2,954,349*    channel_mouth.rst
+   33   d117ec6    global route -0.04 †          -0.14 †      +0.035      0         -     2,970,205*    channel_mouth.rst
+   33   d117ec6    detail route -0.082 (extr.)   -0.13        +0.004      -         0     2,970,205*    channel_mouth.rst
+   33   d117ec6    ECO          +0.014 (repair)  -            +0.051      -         0     2,973,608*    eco_converge.rst
+   33   d117ec6    sign-off     -0.029           -0.055       +0.031      -         0     -             channel_mouth.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================

@@ -132,3 +132,36 @@ Run 33 is ``make -k -j2 THREADS=8 signoff`` in a clean clone of commit
 d117ec6, in a build folder holding run 31's databases up to global
 placement, whose inputs that commit does not change; from the place stage
 on it is the whole chain.
+
+6. Run 33, to sign-off
+======================
+
+Run 33 took commit d117ec6 through the whole flow from placement, and its
+place, tree and global-routing stages gave the same figures as trial 31a
+to the last digit of their logs. Sign-off, against runs 30 and 32 (the
+placement of runs 29 and 31):
+
+.. table:: Sign-off of runs 30, 32 and 33
+
+   ============================================ ============ ============ ============
+   figure                                       run 30       run 32       run 33
+   ============================================ ============ ============ ============
+   setup at ss, worst and TNS (ns)              -0.129,      -0.235,      -0.029,
+                                                -0.204       -0.502       -0.055
+   setup endpoints failing                      3            4            2
+   hold, worst (ns)                             -0.008       +0.009       +0.031
+   nets over the antenna ratio                  68           2            0
+   pins over the slew limit at ss               1            36           0
+   pins over the capacitance limit              0            1            0
+   routed wire (m)                              -            5.76         5.32
+   skew outside the groups, check-clock (ns)    0.782        0.827        0.787
+   port-register skew (ns)                      0.399        0.479        0.433
+   power at tt (mW)                             132.8        133.0        132.0
+   ============================================ ============ ============ ============
+
+The two failing endpoints are ``u_regs.sched_strb[0]`` to
+``u_regs.status[6]`` (-0.029 ns, a path of 10.6 ns through the register
+file's status logic) and ``u_reader.gr_pipe`` to
+``u_reader.addr_entry_q[7]`` (-0.025 ns). The ECO's repair had left every
+endpoint at +0.014 ns or more on its extraction before the reroute
+(runs/eco_converge.rst, section 14).

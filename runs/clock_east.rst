@@ -303,7 +303,10 @@ timed on run 29's extracted database).
 Run 33 (commit d117ec6) has the same tree estimates. The same check on
 its detailed route, with the ECO's extraction at ss, met all eight items
 (macro clock 3.449 to 3.817 ns, worst 0.201 ns; skew outside the groups
-0.774 ns, 2.901 to 3.674 ns); its final figures come from its own
-sign-off. The ECO moved run 32's figures by up to 0.04 ns between the
+0.774 ns, 2.901 to 3.674 ns). On its final database the check met all
+eight items again: macro clock 3.459 to 3.819 ns (worst 0.191 ns), read
+capture 3.410 to 3.522 ns, loop 3.533 to 3.608 ns, insertion 3.819 ns and
+skew outside the groups 0.787 ns (2.893 to 3.680 ns), 0.013 ns inside the
+limit. The ECO moved run 32's figures by up to 0.04 ns between the
 detailed route and the final database (skew outside the groups 0.835 ns
 before it, 0.827 ns after).

@@ -174,3 +174,35 @@ stage folded into the arcs, and the check's result, were:
    check_timing_model: typical model bounds flat timing within 10 ps at all 659 figures
 
 The hand-off SDC was not read alone again in run 25.
+
+7. Runs 32 and 33: a port among a path's points
+===============================================
+
+In runs 32 and 33 the hand-off models stopped at the margin step of every
+corner, in the flat measurement of ``scripts/check_timing_model.tcl``:
+
+.. code-block:: none
+
+   Error 2201: check_timing_model.tcl line 1, get_property -object_type must be specified with object name argument.
+
+The script looks for an SRAM among the cells of each path's points, and
+for a point on a port ``get_cells -of_objects`` gives every cell on the
+port's net. Since the inputs' hold margin of runs/port_hold.rst, an input
+net can hold a hold buffer and a diode as well (``hold6211`` and
+``ANTENNA_244`` in run 33), so two cells came back and ``get_property``
+took the list for a name. Ports are now passed over there (commit
+7e47edd). With that script, ``make -k -j2 THREADS=8 views-handoff
+check-timing-model`` on run 33's build, in its checkout with the script
+replaced, wrote and checked the models:
+
+.. code-block:: none
+
+   views: slow model margined, largest setup 1.173 ns, hold 0.292 ns, late 0.403 ns, early 0.402 ns
+   views: fast model margined, largest setup 0.435 ns, hold 0.109 ns, late 0.146 ns, early 0.146 ns
+   views: typical model margined, largest setup 0.651 ns, hold 0.162 ns, late 0.225 ns, early 0.225 ns
+   check_timing_model: slow model bounds flat timing within 10 ps at all 657 figures
+   check_timing_model: fast model bounds flat timing within 10 ps at all 657 figures
+   check_timing_model: typical model bounds flat timing within 10 ps at all 657 figures
+
+Run 34 was started from commit 9bae4ea, before the fix, and its models
+will stop in the same place.
