@@ -130,6 +130,7 @@ read from the saved database by one script.
    31a  d117ec6    GRT trial    -0.04 †          -0.14 †      +0.035      0         -     2,970,205*    channel_mouth.rst
    32   00ec777    ECO          0.000 (repair)   -            +0.054      -         0     2,992,954*    eco_converge.rst
    32   00ec777    sign-off     -0.235           -0.502       +0.009      -         0     -             eco_converge.rst
+   32a  work tree  ECO trial    stopped          -            -           -         -     -             eco_converge.rst
    33   d117ec6    place        -0.22 †          -8.37 †      -0.228      -         -     2,884,205*    channel_mouth.rst
    33   d117ec6    clock tree   -0.07 †          -0.10 †      +0.050      -         -     2,954,349*    channel_mouth.rst
    33   d117ec6    global route -0.04 †          -0.14 †      +0.035      0         -     2,970,205*    channel_mouth.rst

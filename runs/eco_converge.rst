@@ -730,3 +730,19 @@ The stage read -0.082 ns of setup on the detailed route's extraction
 (run 32: -0.765 ns). Slew and capacitance repair resized 156 cells and put
 in 91 buffers, setup repair ended at +0.014 ns, and hold repair put in 10
 buffers.
+
+Run 32's two remaining nets were taken up in trial 32a, from a work-tree
+script: a ``buf_8`` (input gate area 0.7425 um\ :sup:`2`, three times a
+nor2's) inserted ahead of each failing pin, the new cells legalized, the
+two nets' wires taken up and routed again, in a fresh session on run 32's
+``8_eco.odb``. Detailed routing stopped at once on an unchanged register:
+
+.. code-block:: none
+
+   [ERROR DRT-1231] Pin u_row_table1.g_entry\[61\].g_used.entry_q\[9\]$_DFF_PN0_/RESET_B does not have access point
+
+This is the fault of section 2, which a fresh session meets on a routed
+block. The same step inside the ECO's session, after its rounds, was
+started on run 33's detailed route and stopped when run 33's own ECO
+ended with no net over the ratio, so it was not measured; it is not in the
+flow.
