@@ -188,11 +188,15 @@ module tdi_regs #(
   logic        known;
   logic        refused;
   logic        both_off;
+  logic        frame_refused;
+  logic        write_cmd;
   logic        write_ok;
 
   assign byte_mask = {{8{cap_strb[3]}}, {8{cap_strb[2]}}, {8{cap_strb[1]}}, {8{cap_strb[0]}}};
   assign merged    = (read_q & ~byte_mask) | (cap_wdata & byte_mask);
   assign both_off  = p0_mode == 2'd0 && p1_mode == 2'd0;
+  assign frame_refused = {1'b0, merged[14:8]} >= p0_rows
+                      || {1'b0, merged[22:16]} >= p1_rows;
 
   always_comb begin
     known   = 1'b1;
@@ -219,9 +223,7 @@ module tdi_regs #(
       ADDR_P1_UNIT:         refused = p1_mode != 2'd0 || merged[7:0] == 8'd0;
       ADDR_SPLIT:           refused = !both_off || merged[9:0] > 10'd512;
       ADDR_MERGE_LAG:       refused = !both_off || merged[2:0] == 3'd0 || merged[2:0] > 3'd4;
-      ADDR_FRAME_CTRL:      refused = commit_pending
-                                   || {1'b0, merged[14:8]} >= p0_rows
-                                   || {1'b0, merged[22:16]} >= p1_rows;
+      ADDR_FRAME_CTRL:      refused = commit_pending || frame_refused;
       default: begin
         known   = sched_page;
         refused = commit_pending;
@@ -229,7 +231,16 @@ module tdi_regs #(
     endcase
   end
 
-  assign write_ok = state == EXECUTE && cap_write && known && !refused;
+  // A write in the execute state; write_ok adds the checks of its address.
+  // The enables below that reach many registers (the schedule's 600-odd
+  // shadow bits, the status bits, the commit controls) are written from
+  // write_cmd and the checks of their own addresses, which give the same
+  // values as write_ok: the case above sets known and refused for each of
+  // those addresses to exactly the terms used there. Through write_ok they
+  // waited for the check of every address, the longest path of the block
+  // at the slow corner.
+  assign write_cmd = state == EXECUTE && cap_write;
+  assign write_ok  = write_cmd && known && !refused;
 
   // ---------------------------------------------------------------------------
   // Handshake state machine
@@ -280,14 +291,16 @@ module tdi_regs #(
   // Schedule port
   // ---------------------------------------------------------------------------
 
-  logic to_schedule;
-
-  assign to_schedule = sched_page || cap_addr == ADDR_FRAME_CTRL;
-  assign sched_write = write_ok && to_schedule;
+  // Equal to write_ok for the schedule page and the frame control register: the schedule page is known and refused
+  // only while a commit is pending, and the frame control register also when
+  // a frame's start row lies outside its pipe's rows.
+  assign sched_write = write_cmd && !commit_pending
+                    && (sched_page || (cap_addr == ADDR_FRAME_CTRL && !frame_refused));
   assign sched_wdata = cap_wdata;
   assign sched_strb  = cap_strb;
-  assign commit_set    = write_ok && cap_addr == ADDR_COMMIT && cap_strb[0] && cap_wdata[0] && !cap_wdata[1];
-  assign commit_cancel = write_ok && cap_addr == ADDR_COMMIT && cap_strb[0] && cap_wdata[1];
+  // The commit register is always known and never refused
+  assign commit_set    = write_cmd && cap_addr == ADDR_COMMIT && cap_strb[0] && cap_wdata[0] && !cap_wdata[1];
+  assign commit_cancel = write_cmd && cap_addr == ADDR_COMMIT && cap_strb[0] && cap_wdata[1];
 
   // ---------------------------------------------------------------------------
   // Configuration
@@ -346,7 +359,8 @@ module tdi_regs #(
   logic [7:0] clear;
 
   assign events = {ev_block_done, ev_capacity, ev_abandon, ev_swap, ev_no_commit};
-  assign clear  = (write_ok && cap_addr == ADDR_STATUS && cap_strb[0]) ? cap_wdata[7:0] : 8'h0;
+  // The status register is always known and never refused
+  assign clear  = (write_cmd && cap_addr == ADDR_STATUS && cap_strb[0]) ? cap_wdata[7:0] : 8'h0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
