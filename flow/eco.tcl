@@ -71,6 +71,11 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffe
 # The flow's hold margin covers the reroute: with 0.02 ns, nine input paths
 # into the demapper that repair read as met missed by 8 ps after it (run 29)
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+# Slew again, after the timing repair: run 34's sign-off read 6 pins over
+# 0.75 ns at ss that were under it before the ECO, such as the o21ai_0
+# _42865_ into u_schedule.shadow[289]/D (0.787 ns), unchanged itself but
+# behind nets that setup repair had rebuilt.
+repair_design -slew_margin 10 -cap_margin 10
 
 # Only new and resized cells move in legalization
 set held {}
@@ -195,6 +200,75 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set markers [regexp -all -line {^violation type:} [read $channel]]
     close $channel
     puts "eco: antenna round $round, $markers markers left"
+}
+
+# A buffer with a wide input beside each pin still over the ratio, in the
+# same session (a fresh one stops on DRT-1231, trial 32a). Repair gives no
+# diodes to a net that has some (GRT-0243): runs 32 and 34 kept 2 and 1
+# such nets after the three rounds. The buffer takes the long wire on its
+# own input, whose gate area is three times a nor2's, and drives the pin
+# over a short net.
+set antenna_buffer sky130_fd_sc_hd__buf_8
+set dbu [$block getDbUnitsPerMicron]
+set found [check_antennas -report_file [file join $build_dir 8_eco_antennas_left.rpt]]
+if {$found > 0} {
+    set pins {}
+    set channel [open [file join $build_dir 8_eco_antennas_left.rpt]]
+    set pin ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^Net: } $line]} { set pin ""; continue }
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+        if {[string match *VIOLATED* $line] && $pin ne ""} { dict set pins $pin 1 }
+    }
+    close $channel
+    if {![dict size $pins]} { error "eco: $found nets over the ratio, but no failing pin read from the report" }
+
+    set existing {}
+    foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
+    global_route -start_incremental
+    foreach pin [dict keys $pins] {
+        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+        if {$inst eq "NULL"} { error "eco: no instance $inst_name for antenna pin $pin" }
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $antenna_buffer -load_pins [get_pins $pin] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name antenna_buf -net_name antenna_net
+    }
+
+    set held {}
+    set rerouted {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $existing [$inst getName]]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend held $inst }
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set rerouted [$net getName] $net }
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    global_connect
+    dict for {name net} $rerouted {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    puts "eco: [dict size $pins] antenna buffers, nets [dict keys $rerouted] routed again"
+    detailed_route \
+        -output_drc [file join $build_dir 8_eco_drc_buffers.rpt] \
+        -or_seed 1 \
+        -droute_end_iter 40 \
+        -drc_report_iter_step 10 \
+        -verbose 1
+    if {![design_is_routed]} { error "eco: unrouted nets remain after the antenna buffers" }
+    set channel [open [file join $build_dir 8_eco_drc_buffers.rpt]]
+    puts "eco: antenna buffers, [regexp -all -line {^violation type:} [read $channel]] markers left"
+    close $channel
 }
 check_antennas -report_file $antenna_report
 
