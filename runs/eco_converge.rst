@@ -746,3 +746,73 @@ block. The same step inside the ECO's session, after its rounds, was
 started on run 33's detailed route and stopped when run 33's own ECO
 ended with no net over the ratio, so it was not measured; it is not in the
 flow.
+
+15. Run 34: repair with 0.10 ns of setup margin
+===============================================
+
+Run 34 is run 33's build carried on from its detailed route with ``make
+-k -j2 THREADS=8 signoff`` in a clean clone of commit 9bae4ea, whose ECO
+repairs setup with 0.10 ns of margin (hold repair keeps it as its setup
+margin). Every stamp up to detailed routing matched, so from the ECO on it
+is the chain of that commit.
+
+.. table:: Run 34's ECO stage, antenna nets and markers
+
+   ======== ======== ============== ======= ============== =========
+   step     diodes   markers,       passes  markers at end nets over
+                     first pass                            the ratio
+   ======== ======== ============== ======= ============== =========
+   repair   483      -              -       -              140
+   reroute  -        56,492         14      0              72
+   round 1  277      10,861         11      0              13
+   round 2  40       1,634          4       0              3
+   round 3  8        154            4       0              1
+   ======== ======== ============== ======= ============== =========
+
+Setup repair found 33 endpoints under the margin, resized 17 cells, put in
+5 buffers and swapped pins on 13, and ended at +0.067 ns with one endpoint
+short of the margin, ``u_regs.status[6]`` (RSZ-0062). Sign-off (report of
+``build/signoff``, run from the chain's clone):
+
+* setup -0.0185 ns at ss in func on 1 of 21,908 endpoints,
+  ``u_regs.cap_addr[8]`` to ``u_regs.status[6]`` (run 33: -0.029 ns on 2);
+  the path and its cause are in runs/register_decode.rst;
+* hold +0.042 ns (shift, ff);
+* 1 antenna net, ``cap_data[31]`` on met1 at
+  ``u_bank0.rd_addr_q[1]``'s SCD (side-area ratio 594.1 against 400), a
+  net with diodes already (GRT-0243 in round 1);
+* 6 slew pins over 0.75 ns at ss in both modes, none at tt or ff: the
+  worst ``_42865_/Y`` into ``u_schedule.shadow[289]``'s D, 0.787 ns. The
+  o21ai_0 ``_42865_`` is the same cell at the same place in the detailed
+  route's and the ECO's databases, and the ECO's first slew report (on the
+  detailed route's extraction) did not list it: the slew came from nets
+  ahead of it that setup repair rebuilt after slew repair had run;
+* capacitance, DRC, LVS, IR and clocks passed; check-clock met all eight
+  items (skew outside the groups 0.754 ns).
+
+The margin took setup from -0.029 to -0.0185 ns, and its changed routes
+brought back one antenna net and six slew pins. The hand-off models
+stopped on the timing-model check's fault of commit 7e47edd, which 9bae4ea
+predates.
+
+16. Slew after timing repair, and buffers for the last antenna nets
+===================================================================
+
+Commit ea145d4 adds two steps to the ECO stage, for the two kinds of
+miss that run 34 brought back:
+
+* ``repair_design`` again, with the same 10% margins, after setup and
+  hold repair, for slew that timing repair causes behind the cells that
+  it rebuilds (section 15);
+* after the antenna rounds, in the same session, a ``buf_8`` ahead of
+  each pin still over the ratio: the new cells legalized with every other
+  cell held, the nets on their pins taken up and routed by an incremental
+  global and detailed route.
+
+The second step was started as trial 34a on run 34's detailed route (a
+work-tree copy of the stage, without the first step), at 8 threads on 7
+cores beside run 35. It stopped in its first antenna round on ``invalid
+command name "filantennas"``: the stage's script had been edited in the
+work tree while OpenROAD was still reading it, so the trial measured
+nothing. Run 35's ECO, in a clone of ea145d4, is the first to run both
+steps.
