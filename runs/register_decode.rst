@@ -104,3 +104,40 @@ the extracted wires. So these stages show the new netlist as a whole, not
 the register file alone. At global routing the register file appears
 once among run 35's ten worst, ``u_regs.p1_cols[8]`` (+0.12 ns), a
 configuration register that still takes ``write_ok``.
+
+5. Detailed routing of run 35
+=============================
+
+Run 35's first detailed route converged far more slowly than run 33's on
+the same stage script: markers after each pass (``DRT-0199``) and the
+pass times read from ``8_detail_route.log``.
+
+.. table:: Detailed routing, markers after each pass
+
+   ====== ================ ================
+   pass   run 33           run 35
+   ====== ================ ================
+   0      55,933 (8.5 min) 59,599 (11.4 min)
+   4      862 (2.0 min)    2,880 (6.5 min)
+   8      21               737 (5.8 min)
+   10     12               287
+   12     0 (last pass)    133 (11.3 min)
+   15     -                81
+   ====== ================ ================
+
+Run 35's first passes shared the machine with trials on the other cores,
+so their times are not comparable; the later passes are, and they took 4
+to 13 minutes each against under one minute. Of the 287 markers written
+after pass 10 (``8_route_drc.rpt-10.rpt``), 195 lie in one window of 60 x
+35 um at x 540 to 600 um, y 1,185 to 1,220 um in the west region, mostly
+met1 shorts and spacing between signal nets there: the 24-bit interval
+counts from the reader (``int_reads``, ``int_stalls``) into the register
+file's block registers, the register file's read mux and the demapper's
+cell count. The cells there fill 41 to 52% of the area, and guides of 20
+to 32 nets cross some of its 6.9 um gcells on met1. After pass 20, 45 of
+the 48 markers lay in x 564 to 591 um, y 1,185 to 1,215 um, 35 of them on
+met1, most beside the via stacks of two met4 supply straps (VSS at x 566.6
+to 568.2 um, VDD at 580.2 to 581.8 um), which take met2 and met3 pads
+down to every rail; 11 of them touch one net, ``net6439``. Run 33's
+placement had no such spot; why run 35's placement packs these cells
+there was not found in this session.
