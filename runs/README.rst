@@ -139,7 +139,9 @@ read from the saved database by one script.
    33   d117ec6    sign-off     -0.029           -0.055       +0.031      -         0     -             channel_mouth.rst
    34   9bae4ea    ECO          +0.067 (repair)  -            +0.051      -         0     2,973,578*    eco_converge.rst
    34   9bae4ea    sign-off     -0.0185          -0.0185      +0.042      -         0     -             eco_converge.rst
+   34b  work tree  ECO trial    -                -            -           -         0     2,973,593*    eco_converge.rst
    35   d9bd7e2    place        -0.05 †          -0.12 †      -0.227      -         -     2,882,335*    register_decode.rst
    35   d9bd7e2    clock tree   +0.02 †          0.00 †       +0.053      -         -     2,955,076*    register_decode.rst
    35   d9bd7e2    global route +0.08 †          0.00 †       +0.082      0         -     2,969,971*    register_decode.rst
+   35   d9bd7e2    detail route -0.111 (extr.)   -            +0.035      -         10    2,969,971*    register_decode.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================

@@ -814,5 +814,35 @@ work-tree copy of the stage, without the first step), at 8 threads on 7
 cores beside run 35. It stopped in its first antenna round on ``invalid
 command name "filantennas"``: the stage's script had been edited in the
 work tree while OpenROAD was still reading it, so the trial measured
-nothing. Run 35's ECO, in a clone of ea145d4, is the first to run both
-steps.
+nothing.
+
+Trial 34b ran the second step again on run 34's detailed route, from a
+clone of commit b18c55c with the first step taken out of its copy of the
+stage (so that the ECO up to the antenna rounds is run 34's), at 8
+threads on 7 cores, nothing edited while it ran. Its repair, reroute and
+rounds repeated run 34's exactly (2,035 nets changed, then 72, 13, 3 nets
+over the ratio and 0 markers after each round), and left the same net,
+``cap_data[31]``. The step then put in one ``buf_8`` and routed the two
+nets in the same session:
+
+.. code-block:: none
+
+   eco: 1 antenna buffers, nets {cap_data\[31\]} antenna_net6807 routed again
+   [INFO DRT-0199]   Number of violations = 35.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: antenna buffers, 0 markers left
+   [INFO ANT-0002] Found 0 net violations.
+
+No DRT-1231 stop: the incremental route inside the ECO's session reached
+the pins. The trial's database was not taken through final, extraction or
+sign-off, so its timing and sign-off's antenna check of it were not read.
+
+Run 35's ECO (clone of ea145d4 on run 35's detailed route) ran the first
+step: after the setup and hold repair (11 endpoints under the 0.10 ns
+margin at the start, +0.036 ns at the end with ``u_reader.addr_entry_q[10]``
+short of the margin; 3 hold buffers), the second slew repair found 69
+slew, 1 fanout and 2 capacitance violations on the repaired estimate and
+put in 43 buffers on 72 nets (``8_eco.log``). The rest of run 35 had not
+ended when this was written.

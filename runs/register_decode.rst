@@ -123,7 +123,15 @@ pass times read from ``8_detail_route.log``.
    10     12               287
    12     0 (last pass)    133 (11.3 min)
    15     -                81
+   20     -                48
+   30     -                10 (last pass)
    ====== ================ ================
+
+Run 35's detailed route ran to the last pass that the stage allows and
+ended with 10 markers after about 2 h 50 min (run 33: 44 min). The ECO
+stage takes up every signal wire and routes the block again, so those
+markers do not reach the final layout; the stage's database served the
+ECO's extraction, which read -0.111 ns of setup and +0.035 ns of hold.
 
 Run 35's first passes shared the machine with trials on the other cores,
 so their times are not comparable; the later passes are, and they took 4
