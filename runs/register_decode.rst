@@ -146,6 +146,10 @@ to 32 nets cross some of its 6.9 um gcells on met1. After pass 20, 45 of
 the 48 markers lay in x 564 to 591 um, y 1,185 to 1,215 um, 35 of them on
 met1, most beside the via stacks of two met4 supply straps (VSS at x 566.6
 to 568.2 um, VDD at 580.2 to 581.8 um), which take met2 and met3 pads
-down to every rail; 11 of them touch one net, ``net6439``. Run 33's
-placement had no such spot; why run 35's placement packs these cells
-there was not found in this session.
+down to every rail; 11 of them touch one net, ``net6439``. The cells
+there do not stand out by their pins: counted per 10 um square on the
+global-routing database, the square at x 570, y 1,200 um holds 42 signal
+pins (114 um2 of cells), while run 35's densest squares hold up to 72 and
+run 33's up to 63. So the markers come from wires that pass through
+rather than from the cells' own pins. Run 33's placement had no such
+spot; why run 35's routes crowd there was not found in this session.
