@@ -32,7 +32,20 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Routability-driven, because the row tables and the schedule at the first
 # density target of 0.60 overflowed global routing in the west region,
 # whose average density is only a third.
-global_placement -density $place_density -routability_driven -pad_left 1 -pad_right 1
+#
+# The routability mode inflates cells where its congestion estimate is high
+# and, to make room, raises the region's density target, by default up to
+# 0.99. The west region holds 41% of its free area in cells, so its target
+# rose to 0.92 to 0.98 (runs 27 to 35) against the 0.45 asked, and the
+# cells that were not inflated packed into clumps: in run 35, 17 bins of
+# 25 um over 80% of their free area and 4 over 90% at this stage, and its
+# detailed route lost about two hours in one such clump, at 77 to 92%,
+# where long nets crossed two supply straps (runs/placement_density.rst).
+# Capped at 0.70 the mode still inflates (by 51% in place of 113%), the
+# region's target stops at 0.63, and 1 bin is left over 80%.
+set routability_max_density 0.70
+global_placement -density $place_density -routability_driven \
+    -routability_max_density $routability_max_density -pad_left 1 -pad_right 1
 
 # =============================================================================
 # Supply and macro checks
