@@ -144,4 +144,8 @@ read from the saved database by one script.
    35   d9bd7e2    clock tree   +0.02 †          0.00 †       +0.053      -         -     2,955,076*    register_decode.rst
    35   d9bd7e2    global route +0.08 †          0.00 †       +0.082      0         -     2,969,971*    register_decode.rst
    35   d9bd7e2    detail route -0.111 (extr.)   -            +0.035      -         10    2,969,971*    register_decode.rst
+   36   da766bf    place        -0.33 †          -25.46 †     -0.229      -         -     2,879,367*    placement_density.rst
+   36   da766bf    clock tree   -0.14 †          -0.35 †      +0.050      -         -     2,953,963*    placement_density.rst
+   36   da766bf    global route +0.05 †          0.00 †       +0.053      0         -     2,970,218*    placement_density.rst
+   36   da766bf    detail route -                -            -           -         0     2,970,218*    placement_density.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================
