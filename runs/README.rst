@@ -147,5 +147,5 @@ read from the saved database by one script.
    36   da766bf    place        -0.33 †          -25.46 †     -0.229      -         -     2,879,367*    placement_density.rst
    36   da766bf    clock tree   -0.14 †          -0.35 †      +0.050      -         -     2,953,963*    placement_density.rst
    36   da766bf    global route +0.05 †          0.00 †       +0.053      0         -     2,970,218*    placement_density.rst
-   36   da766bf    detail route -                -            -           -         0     2,970,218*    placement_density.rst
+   36   da766bf    detail route -0.163 (extr.)   -            +0.016      -         0     2,970,218*    placement_density.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================

@@ -165,3 +165,18 @@ after pass 16. Passes 4 to 16 took 1 to 4.5 min each, against
 4 to 13 min in run 35. One run does not show that the cap alone made the
 difference; the clumps' size, which it sets, is what the router met in
 run 35.
+
+Run 36's ECO, on the detailed route's extraction: setup -0.163 ns and
+hold +0.016 ns before repair (run 35: -0.111 and +0.035 ns; run 33:
+-0.082 and +0.004 ns). The first slew repair found 311 slew, 2 fanout
+and 1 capacitance violations (221 cells resized, 106 buffers on 126
+nets); setup repair took all 33 endpoints under the 0.10 ns margin to
++0.101 ns (13 cells resized, 2 pins swapped), hold repair to +0.050 ns
+with 3 buffers, and the second slew repair found 71 slew and 1
+capacitance violations (43 buffers on 72 nets). The reroute of every
+signal wire (46,990 nets) reached no marker after 22 passes, against 12
+in run 33 (run 35's was stopped at 257 after 15); its last markers (153
+after pass 10) lay at the same channel mouth as the detailed route's, x
+900 to 950 um, y 950 to 1,050 um, on ``channel_net_744``, ``channel_net_1040`` and
+``u_bank0.wr_addr[1]`` among others. The first antenna round found 74
+nets over the ratio and routed back to no marker; the second found 9.
