@@ -179,4 +179,10 @@ in run 33 (run 35's was stopped at 257 after 15); its last markers (153
 after pass 10) lay at the same channel mouth as the detailed route's, x
 900 to 950 um, y 950 to 1,050 um, on ``channel_net_744``, ``channel_net_1040`` and
 ``u_bank0.wr_addr[1]`` among others. The first antenna round found 74
-nets over the ratio and routed back to no marker; the second found 9.
+nets over the ratio and routed back to no marker; the second found 9,
+and its route stood at 4 markers from pass 13 to pass 20, when this was
+written: met1 shorts at x 928 to 930 um, y 974 to 983 um
+(``channel_net_806`` with ``net386``, ``u_reader.tag0_half_q`` with
+``channel_net_1040``; ``8_eco_drc_2.rpt-20.rpt``), at the same channel
+mouth. If the rounds leave them, sign-off's DRC fails on them; the
+ECO's end, the final stage and sign-off had not run.
