@@ -195,21 +195,30 @@ proc junction {net loads column channel} {
 }
 
 # The junctions at one channel end are spread over its free height in eight
-# tracks and outward in columns of 8 um, so that their wires do not all
-# converge on one point
+# tracks, so that their wires do not all converge on one point. In the
+# column gap they take seven places 8 um apart. At the west and east ends
+# they take columns 12 um apart going outward, as many as they need, so
+# that a junction has 65 um2, three times a buf_4. An end's junctions stay
+# within the channel's height, since a junction above or below it would
+# make its net span a macro again. The earlier outward columns, six 8 um
+# apart and used again in turn, put the 138 junctions at the west end of
+# the write channel, with the buffers that repair added to them, into 12.5
+# um bins filled to 94 to 107% from x = 886 to 948 um (run 36), where both
+# of its detailed routes and the ECO's antenna round left their last
+# markers.
+set outward_pitch [expr {12 * $dbu}]
 array set spot_count {}
 proc junction_spot {column channel} {
-    global spot_count column_x centres heights dbu
+    global spot_count column_x centres heights dbu outward_pitch
     set key $column,$channel
     if {![info exists spot_count($key)]} { set spot_count($key) 0 }
     set count $spot_count($key)
     incr spot_count($key)
     set step [expr {[lindex $heights $channel] * 0.8 / 8}]
     set y [expr {round([lindex $centres $channel] + (($count % 8) - 3.5) * $step)}]
-    set outward [expr {(($count / 8) % 6) * 8 * $dbu}]
     switch $column {
-        west { set x [expr {$column_x(west) - $outward}] }
-        east { set x [expr {$column_x(east) + $outward}] }
+        west { set x [expr {$column_x(west) - ($count / 8) * $outward_pitch}] }
+        east { set x [expr {$column_x(east) + ($count / 8) * $outward_pitch}] }
         gap  { set x [expr {$column_x(gap) + (($count / 8) % 2 ? 1 : -1) * ((($count / 16) % 4) * 8 * $dbu)}] }
     }
     list $x $y

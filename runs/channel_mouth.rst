@@ -165,3 +165,56 @@ file's status logic) and ``u_reader.gr_pipe`` to
 ``u_reader.addr_entry_q[7]`` (-0.025 ns). The ECO's repair had left every
 endpoint at +0.014 ns or more on its extraction before the reroute
 (runs/eco_converge.rst, section 14).
+
+7. The west end of the write channel (run 36)
+=============================================
+
+Run 36's detailed route, its ECO's reroute and its second antenna round
+all left their last markers at x 900 to 950 um, y 950 to 1,050 um, where
+the write channel between banks 1 and 2 opens into the west region
+(runs/placement_density.rst, sections 5 and 6). A 30 um square there
+(x 915 to 945 um, y 965 to 995 um) overlapped 48 junctions of
+``channel_buffers.tcl``, 8 of repair's wire and slew buffers, 9 diodes
+and 10 cells of the units in ``8_eco_placed.odb``, besides the taps.
+
+The junction spots caused the pile. The place stage gave the junctions
+at one end of a channel eight tracks over its free height and six
+columns 8 um apart going outward, used again in turn, so 48 spots on a
+grid of about 47 by 46 um. The write channel's west end took 138
+junctions there, about 2,760 um2 of buf_4, and repair put 56 buffers
+among them. The area was at 0 to 46% after global placement and at 72 to
+94% in 25 um bins after repair:
+
+.. code-block:: none
+
+   run 36, 5_2_repaired.odb, 25 um bins (placement_density_bins.tcl)
+   y  985.9: ... x 861.0  16% x 886.0  90% x 911.0  94% x 936.0  27%
+   y  960.9: ... x 861.0  20% x 886.0  80% x 911.0  72% x 936.0   1%
+
+The fix gives the west and east ends as many columns as their junctions
+need, 12 um apart, so that each junction has a spot of about 65 um2,
+three times a buf_4. The junctions stay within the channel's height,
+because a spot above or below it makes the junction's own net span the
+macro beside it: a first version that stacked further bands of tracks
+there made 3,414 junctions with 439 nets still across a macro, and was
+stopped. The column gap keeps its seven places, since it is only 100 um
+wide.
+
+Run 37 runs the place stage with the fix on run 36's global placement
+(content stamps equal up to it), at eight threads:
+
+.. table:: The place stage on run 36's global placement, after repair
+
+   ============================================== =============== ===============
+   figure                                         run 36          run 37
+   ============================================== =============== ===============
+   junction buffers, nets still across a macro    1,498, 0        1,498, 0
+   junctions at the write channel's west end,     138 in 47 um    138 in 211 um
+   outward extent
+   fullest 25 um bin at that end                  94%             70%
+   25 um bins over 60 / 70 / 80 / 90%, whole core 66 / 24 / 8 / 3 54 / 17 / 7 / 2
+   ============================================== =============== ===============
+
+The two fullest bins left are in the column gap at the same channel (x
+1,686 um, y 961 and 986 um, 93 and 95%), where 117 junctions and 49
+repair buffers share seven places; no marker of runs 35 or 36 lay there.

@@ -186,3 +186,20 @@ written: met1 shorts at x 928 to 930 um, y 974 to 983 um
 ``channel_net_1040``; ``8_eco_drc_2.rpt-20.rpt``), at the same channel
 mouth. If the rounds leave them, sign-off's DRC fails on them; the
 ECO's end, the final stage and sign-off had not run.
+
+6. Run 36's end
+===============
+
+The second antenna round's route ran all 40 passes that the stage allows
+and held 4 markers from pass 13 on, moving among the same nets: after
+pass 30, met1 and met2 shorts of ``u_bank0.wr_data[29]`` with
+``channel_net_806`` at x 928.4 um, y 974.9 um, and of
+``u_bank0.wr_data[31]`` with ``u_reader.tag0_half_q`` at x 930.3 um, y
+983.0 um (``8_eco_drc_2.rpt-30.rpt``). The session stopped during pass
+39, so the third round, the final stage and sign-off did not run and
+run 36 has no sign-off figures.
+
+The markers lay beside ``channel_buf_806`` (a buf_6 at x 925.06 um, y
+973.76 um), one of 138 junction buffers that the place stage put at the
+west end of the write channel. The cause and its fix are in
+runs/channel_mouth.rst, section 7.
