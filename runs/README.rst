@@ -148,4 +148,8 @@ read from the saved database by one script.
    36   da766bf    clock tree   -0.14 †          -0.35 †      +0.050      -         -     2,953,963*    placement_density.rst
    36   da766bf    global route +0.05 †          0.00 †       +0.053      0         -     2,970,218*    placement_density.rst
    36   da766bf    detail route -0.163 (extr.)   -            +0.016      -         0     2,970,218*    placement_density.rst
+   36   da766bf    ECO          +0.101 (repair)  -            +0.050      -         4     -             placement_density.rst
+   37   7ceb929    place        -0.33 †          -30.36 †     -0.229      -         -     2,880,825*    channel_mouth.rst
+   37   7ceb929    clock tree   -0.06 †          -0.11 †      +0.050      -         -     2,955,538*    channel_mouth.rst
+   37   7ceb929    global route -0.20 †          -0.38 †      +0.053      0         -     2,971,452*    channel_mouth.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================

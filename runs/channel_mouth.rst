@@ -218,3 +218,25 @@ Run 37 runs the place stage with the fix on run 36's global placement
 The two fullest bins left are in the column gap at the same channel (x
 1,686 um, y 961 and 986 um, 93 and 95%), where 117 junctions and 49
 repair buffers share seven places; no marker of runs 35 or 36 lay there.
+
+Run 37's later stages, on the functional SDC as sign-off reads it, read
+from the saved databases by one script, against run 36:
+
+.. table:: Runs 36 and 37 by stage
+
+   ============================== ============== ==============
+   figure                         run 36         run 37
+   ============================== ============== ==============
+   setup, TNS at placement        -0.33, -25.46  -0.33, -30.36
+   setup, TNS after the tree      -0.14, -0.35   -0.06, -0.11
+   setup, TNS at global routing   +0.05, 0.00    -0.20, -0.38
+   hold at global routing         +0.053         +0.053
+   global-routing overflow        0              0
+   ============================== ============== ==============
+
+Run 37's two failing endpoints at global routing are bank 3's read
+address register (``u_bank3.rd_addr_q[8]`` and ``[7]``), from the
+reader's ``addr_entry_q[1]`` through 35 cells; the last is
+``channel_buf_44``, a buf_4 junction that drives 33 loads (0.191 pF) at a
+slew of 0.83 ns, over the limit. The ECO's slew and setup repair act on
+such a driver after detailed routing.
