@@ -240,3 +240,27 @@ reader's ``addr_entry_q[1]`` through 35 cells; the last is
 ``channel_buf_44``, a buf_4 junction that drives 33 loads (0.191 pF) at a
 slew of 0.83 ns, over the limit. The ECO's slew and setup repair act on
 such a driver after detailed routing.
+
+8. Runs 37 and 38 through detailed routing
+==========================================
+
+Run 37's detailed route left no marker after 14 passes in 1 h 09 min
+(run 36: 17 passes, 1 h 10), but its last markers still lay at the west
+end of the write channel: 40 of the 55 after pass 10 at x 910 to 920 um,
+y 998 to 1,014 um (``8_route_drc.rpt-10.rpt``), shorts and spacing on
+met1 and met2 between the nets of the cells that drive the banks' write
+data (``_06595_``, ``_06701_``, ``_06644_``), repair's ``net3475`` and
+``net2652``, and junction nets such as ``channel_net_822``, beside the
+VSS strap at x 919.4 um. So the spread removed the pile of cells there,
+but not the demand of the routes that enter the channel.
+
+Run 38 is ``make -k -j2 THREADS=8 signoff`` in a clean clone of commit
+7ceb929 with an empty build folder. Its synthesized netlist is the same
+file as run 36's, and every stage log through the ECO's repair gave the
+same figures as run 37's, so run 37 was stopped in the ECO's reroute to
+give run 38 the machine. The ECO read setup -0.127 ns (TNS -0.25 ns) and
+hold +0.033 ns on the detailed route's extraction (run 36: -0.163 and
++0.016 ns); slew repair resized 225 cells and put 83 buffers on 104 nets,
+setup repair took all 13 endpoints to +0.103 ns, hold repair reached
++0.054 ns with 1 buffer, and the second slew repair put 37 buffers on 61
+nets.
