@@ -264,3 +264,11 @@ hold +0.033 ns on the detailed route's extraction (run 36: -0.163 and
 setup repair took all 13 endpoints to +0.103 ns, hold repair reached
 +0.054 ns with 1 buffer, and the second slew repair put 37 buffers on 61
 nets.
+
+The reroute of every signal wire (47,010 nets) reached no marker after 17
+passes, against 22 in run 36; its last markers again lay at the write
+channel's west end (50 of the 68 after pass 10 at x 900 to 950 um, y 950
+to 1,050 um, ``8_eco_drc.rpt-10.rpt``). The first antenna round found 80
+nets over the ratio and routed back to no marker in 15 passes; the
+second found 11 and was routing when this record was written. Run 38's
+ECO end, final stage and sign-off are not in this record.
