@@ -270,5 +270,7 @@ passes, against 22 in run 36; its last markers again lay at the write
 channel's west end (50 of the 68 after pass 10 at x 900 to 950 um, y 950
 to 1,050 um, ``8_eco_drc.rpt-10.rpt``). The first antenna round found 80
 nets over the ratio and routed back to no marker in 15 passes; the
-second found 11 and was routing when this record was written. Run 38's
+second found 11 and routed back to no marker in 7 passes (1,862, 329,
+206, 22, 7, 7 and 0 markers after its passes), where run 36's second
+round stalled at 4. Run 38's
 ECO end, final stage and sign-off are not in this record.
