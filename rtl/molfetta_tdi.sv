@@ -117,7 +117,6 @@ module molfetta_tdi #(
   logic [8:0]  p1_cols;
   logic [7:0]  p1_unit;
   logic [9:0]  split;
-  logic [2:0]  merge_lag;
   logic [1:0]  pipe_clear;
 
   logic [1:0]  ev_abandon;
@@ -190,7 +189,6 @@ module molfetta_tdi #(
     .p1_cols        (p1_cols),
     .p1_unit        (p1_unit),
     .split          (split),
-    .merge_lag      (merge_lag),
     .pipe_clear     (pipe_clear),
     .ev_abandon     (ev_abandon),
     .ev_capacity    (ev_capacity),
@@ -336,6 +334,8 @@ module molfetta_tdi #(
   logic [8:0]       ring_addr;
   logic             ring_merge;
   logic [15:0]      ring_code;
+  logic             merge_take;
+  logic [1:0]       merge_age;
 
   logic [1:0][6:0]  rt_rd_index;
   logic [1:0][10:0] rt_rd_entry;
@@ -375,7 +375,6 @@ module molfetta_tdi #(
     .cols            (cols),
     .unit            (unit),
     .split           (split),
-    .merge_lag       (merge_lag),
     .pipe_clear      (pipe_clear),
     .cw_valid        (cw_valid),
     .cw_ready        (cw_ready),
@@ -404,6 +403,8 @@ module molfetta_tdi #(
     .ring_addr       (ring_addr),
     .ring_merge      (ring_merge),
     .ring_code       (ring_code),
+    .merge_take      (merge_take),
+    .merge_age       (merge_age),
     .rt_rd_index     (rt_rd_index),
     .rt_rd_entry     (rt_rd_entry),
     .rt_wr_en        (rt_wr_en),
@@ -436,7 +437,6 @@ module molfetta_tdi #(
     .rows         (rows),
     .cols         (cols),
     .split        (split),
-    .merge_lag    (merge_lag),
     .pipe_clear   (pipe_clear),
     .gr_cell      (gr_cell),
     .gr_pipe      (gr_pipe),
@@ -452,6 +452,8 @@ module molfetta_tdi #(
     .ring_addr    (ring_addr),
     .ring_merge   (ring_merge),
     .ring_code    (ring_code),
+    .merge_take   (merge_take),
+    .merge_age    (merge_age),
     .cap_data     (cap_data),
     .write_ok     (write_ok),
     .block_last   (block_last),
@@ -499,7 +501,7 @@ module molfetta_tdi #(
   // Banks
   // ---------------------------------------------------------------------------
 
-  // The issue stage never grants a read into the bank of that cycle's merge
+  // The issue stage never serves a merge in the bank of that cycle's read
   logic [7:0]      bank_rd_en;
   logic [7:0][8:0] bank_rd_addr;
 
@@ -659,7 +661,7 @@ module molfetta_tdi #(
   // verilator lint_off SYNCASYNCNET
   a_merge_bank_free: assert property (@(posedge cell_clk)
     !cell_rst_sync_n || (rd_en & mg_en) == 8'd0)
-    else $error("read granted into the bank of a merge");
+    else $error("merge read and read in one bank");
   // verilator lint_on SYNCASYNCNET
 
 endmodule

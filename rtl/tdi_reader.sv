@@ -12,7 +12,6 @@ module tdi_reader (
   input  logic [1:0][8:0]   cols,
   input  logic [1:0][7:0]   unit,
   input  logic [9:0]        split,
-  input  logic [2:0]        merge_lag,
   input  logic [1:0]        pipe_clear,
 
   // Compressed cells
@@ -45,6 +44,8 @@ module tdi_reader (
   output logic [8:0]        ring_addr,
   output logic              ring_merge,
   output logic [15:0]       ring_code,
+  output logic              merge_take,
+  output logic [1:0]        merge_age,
 
   // Row tables
   output logic [1:0][6:0]   rt_rd_index,
@@ -343,6 +344,13 @@ module tdi_reader (
   logic [2:0]  alone_bank;
   logic        alone_conflict;
 
+  logic        merge_due;
+  logic [2:0]  merge_due_bank;
+  logic        claim;
+  logic [2:0]  claim_bank;
+  logic [3:1]  merge_free;
+  logic [3:1]  merge_serve;
+
   logic        grant_cell;
   logic        grant_alone;
   logic        grant_deliver;
@@ -378,7 +386,10 @@ module tdi_reader (
     head_write_ok = head_conv || head_flagged || write_ok[head_pipe];
     head_deliver  = head_conv || head_read;
     head_wait     = walk_need || walk_drain || !head_write_ok;
-    head_conflict = head_read && loop_merge_valid_q[1] && loop_merge_bank_q[1] == head_bank;
+    // A merge that has waited three cycles is served now, whatever the read
+    merge_due      = loop_merge_valid_q[4];
+    merge_due_bank = loop_merge_bank_q[4];
+    head_conflict = head_read && merge_due && merge_due_bank == head_bank;
     head_room     = !head_deliver || loop_room_q;
 
     grant_cell    = w_run && head_live && !head_wait && !head_conflict && head_room;
@@ -392,15 +403,26 @@ module tdi_reader (
     alone_pipe     = loop_read_active_q[loop_turn_q] ? loop_turn_q : !loop_turn_q;
     alone_want     = alone_slot && loop_read_active_q[alone_pipe] && !pipe_clear[alone_pipe];
     alone_bank     = loop_row_q[alone_pipe][2:0];
-    alone_conflict = loop_merge_valid_q[1] && loop_merge_bank_q[1] == alone_bank;
+    alone_conflict = merge_due && merge_due_bank == alone_bank;
     grant_alone    = alone_want && !alone_conflict && loop_room_q;
     stall_alone    = alone_want && alone_conflict && loop_room_q;
 
     read_pipe      = grant_alone ? alone_pipe : head_pipe;
     grant_deliver  = (grant_cell && head_deliver) || grant_alone;
 
-    // An odd ring offset is a merge, which claims its bank K cycles later
+    // An odd ring offset is a merge, which reads its word one to four cycles
+    // after the cell's own read
     merge_new      = grant_cell && head_conv && head_read && rt_rd_entry[head_pipe][1];
+
+    // Otherwise the oldest waiting merge whose bank the stage does not try
+    // to read takes its bank
+    claim          = (w_run && head_live && !head_wait && head_read) || alone_want;
+    claim_bank     = alone_want ? alone_bank : head_bank;
+    for (int a = 1; a <= 3; a++)
+      merge_free[a] = loop_merge_valid_q[a] && !(claim && loop_merge_bank_q[a] == claim_bank);
+    merge_serve[3] = !merge_due && merge_free[3];
+    merge_serve[2] = !merge_due && !merge_free[3] && merge_free[2];
+    merge_serve[1] = !merge_due && !merge_free[3] && !merge_free[2] && merge_free[1];
   end
 
   assign gr_cell    = grant_cell;
@@ -435,22 +457,31 @@ module tdi_reader (
     if (!rst_n) begin
       loop_merge_valid_q <= '0;
       loop_merge_bank_q  <= '0;
+      merge_take         <= 1'b0;
+      merge_age          <= '0;
       loop_room_q        <= 1'b0;
       loop_turn_q        <= 1'b0;
       loop_grant_q       <= 1'b0;
       loop_stall_q       <= '0;
     end else begin
-      for (int i = 1; i <= 4; i++) begin
-        if (3'(i) == merge_lag) begin
-          loop_merge_valid_q[i] <= merge_new;
-          loop_merge_bank_q[i]  <= head_bank;
-        end else if (i < 4) begin
-          loop_merge_valid_q[i] <= loop_merge_valid_q[i+1];
-          loop_merge_bank_q[i]  <= loop_merge_bank_q[i+1];
-        end else begin
-          loop_merge_valid_q[i] <= 1'b0;
-        end
+      // Waiting merges by age, in cycles since their cell's grant
+      loop_merge_valid_q[1] <= merge_new;
+      loop_merge_bank_q[1]  <= head_bank;
+      for (int a = 2; a <= 4; a++) begin
+        loop_merge_valid_q[a] <= loop_merge_valid_q[a-1] && !merge_serve[a-1];
+        loop_merge_bank_q[a]  <= loop_merge_bank_q[a-1];
       end
+
+      // The writer issues the served merge's read in the next cycle
+      merge_take <= merge_due || (|merge_serve);
+      if (merge_due)
+        merge_age <= 2'd3;
+      else if (merge_serve[3])
+        merge_age <= 2'd2;
+      else if (merge_serve[2])
+        merge_age <= 2'd1;
+      else
+        merge_age <= 2'd0;
 
       if (grant_alone)
         loop_turn_q <= !alone_pipe;

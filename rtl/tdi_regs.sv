@@ -39,7 +39,6 @@ module tdi_regs #(
   output logic [8:0]  p1_cols,
   output logic [7:0]  p1_unit,
   output logic [9:0]  split,
-  output logic [2:0]  merge_lag,
   output logic [1:0]  pipe_clear,
 
   input  logic [1:0]  ev_abandon,
@@ -132,6 +131,7 @@ module tdi_regs #(
 
   logic [7:0]  status;
   logic [7:0]  irq_en;
+  logic [2:0]  merge_lag;
   logic [23:0] p0_block_stalls;
   logic [23:0] p0_block_reads;
   logic [23:0] p1_block_stalls;

@@ -11,7 +11,6 @@ module tdi_writer (
   input  logic [1:0][7:0]  rows,
   input  logic [1:0][8:0]  cols,
   input  logic [9:0]       split,
-  input  logic [2:0]       merge_lag,
   input  logic [1:0]       pipe_clear,
 
   // Grant from the issue stage
@@ -33,6 +32,10 @@ module tdi_writer (
   input  logic [8:0]       ring_addr,
   input  logic             ring_merge,
   input  logic [15:0]      ring_code,
+
+  // Merge read served by the issue stage
+  input  logic             merge_take,
+  input  logic [1:0]       merge_age,
 
   input  logic [7:0][31:0] cap_data,
 
@@ -259,12 +262,16 @@ module tdi_writer (
   // ---------------------------------------------------------------------------
 
   // Stage n holds a write n cycles before its bank's write registers load.
-  // A write enters at stage K + 2, its merge read leaves from stage 3 and is
-  // captured by stage 1, and stage 0 forms the word.
+  // Every write enters at stage 6, so it reaches port 0 seven cycles after
+  // its cell's read. A merge read served a cycles after the grant leaves from
+  // stage 7 - a, and its word is captured three cycles later, when the write
+  // has reached stage 4 - a.
   localparam int STAGES = 7;
+  localparam int INSERT = 6;
 
   logic [STAGES-1:0]  stage_valid_q;
   logic [STAGES-1:0]  stage_merge_q;
+  logic [STAGES-1:0]  stage_merged_q;
   logic [STAGES-1:0]  stage_pipe_q;
   logic [2:0]         stage_bank_q [STAGES];
   logic [8:0]         stage_addr_q [STAGES];
@@ -276,7 +283,6 @@ module tdi_writer (
   logic [2:0]         new_bank;
   logic [8:0]         new_addr;
   logic [31:0]        new_data;
-  logic [2:0]         insert_at;
 
   always_comb begin
     if (ring_valid) begin
@@ -294,38 +300,87 @@ module tdi_writer (
       new_addr  = block_addr_q;
       new_data  = block_data_q;
     end
-    insert_at = merge_lag + 3'd2;
   end
+
+  // ---------------------------------------------------------------------------
+  // Merge read and capture
+  // ---------------------------------------------------------------------------
+
+  logic [2:0]       read_stage;
+  logic             read_issue;
+  logic [2:0][1:0]  arrive_stage_q;
+  logic [2:0][2:0]  arrive_bank_q;
+  logic [2:0]       arrive_valid_q;
+  logic             arrive;
+  logic [1:0]       arrive_stage;
+  logic [15:0]      merge_low;
+
+  assign read_stage = 3'(3'd6 - 3'(merge_age));
+  assign read_issue = merge_take && stage_valid_q[read_stage] && stage_merge_q[read_stage];
+
+  always_comb begin
+    mg_en = '0;
+    if (read_issue)
+      mg_en[stage_bank_q[read_stage]] = 1'b1;
+  end
+
+  assign mg_addr = stage_addr_q[read_stage];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrive_valid_q <= '0;
+    end else begin
+      arrive_valid_q <= {arrive_valid_q[1:0], read_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrive_stage_q <= {arrive_stage_q[1:0], 2'(2'd3 - merge_age)};
+    arrive_bank_q  <= {arrive_bank_q[1:0], stage_bank_q[read_stage]};
+  end
+
+  assign arrive       = arrive_valid_q[2];
+  assign arrive_stage = arrive_stage_q[2];
+  assign merge_low    = cap_data[arrive_bank_q[2]][15:0];
+
+  // ---------------------------------------------------------------------------
+  // Stages
+  // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid_q <= '0;
     end else begin
       for (int i = 0; i < STAGES; i++) begin
-        if (3'(i) == insert_at)
+        if (i == INSERT)
           stage_valid_q[i] <= new_valid;
-        else if (i < STAGES - 1)
-          stage_valid_q[i] <= stage_valid_q[i+1];
         else
-          stage_valid_q[i] <= 1'b0;
+          stage_valid_q[i] <= stage_valid_q[i+1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < STAGES; i++) begin
-      if (3'(i) == insert_at) begin
-        stage_merge_q[i] <= new_merge;
-        stage_pipe_q[i]  <= new_pipe;
-        stage_bank_q[i]  <= new_bank;
-        stage_addr_q[i]  <= new_addr;
-        stage_data_q[i]  <= new_data;
-      end else if (i < STAGES - 1) begin
-        stage_merge_q[i] <= stage_merge_q[i+1];
-        stage_pipe_q[i]  <= stage_pipe_q[i+1];
-        stage_bank_q[i]  <= stage_bank_q[i+1];
-        stage_addr_q[i]  <= stage_addr_q[i+1];
-        stage_data_q[i]  <= stage_data_q[i+1];
+      if (i == INSERT) begin
+        stage_merge_q[i]  <= new_merge;
+        stage_merged_q[i] <= 1'b0;
+        stage_pipe_q[i]   <= new_pipe;
+        stage_bank_q[i]   <= new_bank;
+        stage_addr_q[i]   <= new_addr;
+        stage_data_q[i]   <= new_data;
+      end else begin
+        stage_merge_q[i]  <= stage_merge_q[i+1];
+        stage_pipe_q[i]   <= stage_pipe_q[i+1];
+        stage_bank_q[i]   <= stage_bank_q[i+1];
+        stage_addr_q[i]   <= stage_addr_q[i+1];
+        if (arrive && 32'(arrive_stage) == i + 1) begin
+          stage_merged_q[i] <= 1'b1;
+          stage_data_q[i]   <= {stage_data_q[i+1][31:16], merge_low};
+        end else begin
+          stage_merged_q[i] <= stage_merged_q[i+1];
+          stage_data_q[i]   <= stage_data_q[i+1];
+        end
       end
     end
   end
@@ -339,19 +394,13 @@ module tdi_writer (
     end
   end
 
-  // Merge read
-  always_comb begin
-    mg_en = '0;
-    if (stage_valid_q[3] && stage_merge_q[3])
-      mg_en[stage_bank_q[3]] = 1'b1;
-  end
-
-  assign mg_addr = stage_addr_q[3];
-
+  // ---------------------------------------------------------------------------
   // Word to the bank's write registers
-  logic [15:0] merge_low;
+  // ---------------------------------------------------------------------------
 
-  assign merge_low = cap_data[stage_bank_q[0]][15:0];
+  logic arrive_now;
+
+  assign arrive_now = arrive && arrive_stage == 2'd0;
 
   always_comb begin
     wr_en = '0;
@@ -360,6 +409,12 @@ module tdi_writer (
   end
 
   assign wr_addr = stage_addr_q[0];
-  assign wr_data = stage_merge_q[0] ? {stage_data_q[0][31:16], merge_low} : stage_data_q[0];
+  assign wr_data = arrive_now ? {stage_data_q[0][31:16], merge_low} : stage_data_q[0];
+
+  // verilator lint_off SYNCASYNCNET
+  a_merge_read_served: assert property (@(posedge clk)
+    !rst_n || !(stage_valid_q[0] && stage_merge_q[0] && !stage_merged_q[0] && !arrive_now))
+    else $error("merge written without its read");
+  // verilator lint_on SYNCASYNCNET
 
 endmodule
