@@ -108,7 +108,7 @@ The register map is given below. Reset values are those after
    0x028  P1_COLS          RW     2           as P0_COLS
    0x02C  P1_UNIT          RW     1           as P0_UNIT
    0x030  SPLIT            RW     256         [9:0] first word of pipe 1, 0 to 512
-   0x034  MERGE_LAG        RW     1           [2:0] K, 1 to 4
+   0x034  MERGE_LAG        RW     1           [2:0] 1 to 4, no effect (kept for software)
    0x040  STATUS           RW1C   0           event bits, below
    0x044  IRQ_EN           RW     0           one enable for each STATUS bit
    0x048  COMMIT           RW     0           write bit 0 = 1 to commit, bit 1 = 1 to cancel; reads 1 while pending
@@ -187,8 +187,9 @@ below.
    ====================================== ==============================================================
    case                                   outcome
    ====================================== ==============================================================
-   merge and read in one bank and cycle   the merge is served; the read waits one cycle and counts
-                                          as a reader stall
+   merge and read in one bank and cycle   the read is served and the merge waits, up to three
+                                          cycles; a merge that has waited three cycles is served and
+                                          the read waits one cycle, counted as a reader stall
    read of a word whose write is in       cannot occur: every write is sampled at least one cycle
    flight                                 before the next read of its word (specification section 3)
    block write into a buffer still read   the cell waits in the queue until the reader has read both

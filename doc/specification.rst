@@ -192,13 +192,10 @@ with the same latency.
 A write to an even offset writes the whole word with a zero upper half, since
 the upper slot was read at the previous visit. A write to an odd offset is a
 merge: the writer reads the word through port 1, inserts the cell into the
-upper half and writes the word through port 0. The merge read is issued
-MERGE_LAG (K, 1 to 4) cycles after the cell's own read. While the pipe runs
-in step, the reader is then K branches further on, in another bank. A
-commutator wrap where ``Nr mod 8 = K`` would put them in one bank, so
-software chooses K different from ``Nr mod 8`` of every convolutional pipe.
-K is limited to 4 so that every write lands before the next read of its word
-(section 3).
+upper half and writes the word through port 0. The merge read is issued in
+one of the four cycles after the cell's own read, in a cycle in which the
+issue stage does not read that bank (section 2.6). The MERGE_LAG register is
+kept in the register map and has no effect on this timing.
 
 The pipe starts at the first kept cell of a frame that flags a block start
 for the pipe, at branch 0, with every branch unprimed. A frame that also sets
@@ -223,11 +220,21 @@ the stage issues a read for a block-mode pipe with a block to read, taking the
 pipes in turn. So each pipe's reads keep pace with its writes, and blocks of
 two pipes interleave at the output.
 
-A merge read has priority on its bank. If the read that the stage wants to
-issue falls in the bank of the merge of that cycle, nothing is granted, and
-the cycle counts as one reader stall for the pipe of the blocked read. The
-loop of next branch or row, bank decode, compare with the merge bank and
-grant closes in one cycle of cell_clk.
+A merge waits in the issue stage until a cycle in which the stage does not
+read its bank. Each cycle the stage serves at most one waiting merge, the
+oldest one whose bank differs from the bank of the read that the stage issues
+or tries to issue in that cycle. A merge that has waited three cycles is
+served in the fourth whatever the read. If the read then falls in its bank,
+nothing is granted, and the cycle counts as one reader stall for the pipe of
+the blocked read. This is the only cause of reader stalls. The loop of next
+branch or row, bank decode, compare with the bank of the merge that is due
+and grant closes in one cycle of cell_clk.
+
+A fixed merge cycle would not meet the limit of section 2.7, because row or
+branch r of either pipe lives in bank ``r mod 8``. Two pipes that alternate
+at the same branch number, or a block pipe read beside a convolutional pipe,
+then put the next read in the merge's bank in most cycles. The reference
+model finds no stall under the rule above (section 8).
 
 A grant also needs room in the FIFO for every cell in flight. Cycles lost to
 a full FIFO are not reader stalls.
@@ -272,15 +279,18 @@ stall after the grant. An assertion in the RTL holds this figure.
 All writes leave the address stage through one write pipeline, so port 0
 sees at most one write a cycle and no two writes collide. For the cell granted
 with its read address in cycle 0, the merge read (if any) is presented in
-cycle K and captured at the end of cycle K + 1, the merged word is formed in
-cycle K + 2, and the write is presented to port 0 in cycle K + 3. A whole-word
-write is presented in cycle K + 3 too.
+cycle k, from 1 to 4 as the issue stage serves it, and captured at the end of
+cycle k + 1. The merged word is formed in cycle k + 2 and held in the write
+pipeline, and the write is presented to port 0 in cycle 7. A whole-word write
+is presented in cycle 7 too.
 
 The next read of a written word comes at least eight grants later, because
 the visits of one branch and the reads of one word in block mode are at least
-eight cycles apart. With K at most 4 the write is sampled at the end of cycle
-7 at the latest, before that read. A read and a write of the same word are
-never sampled at one edge, since the macro's result is then undefined.
+eight cycles apart. The write is sampled at the end of cycle 7, before that
+read, and the merge read of the next visit, in its cycle 1 at the earliest,
+sees it. This is why a merge read is served by cycle 4. A read and a write of
+the same word are never sampled at one edge, since the macro's result is then
+undefined.
 
 4. Clocks, resets and modes
 ===========================

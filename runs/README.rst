@@ -158,5 +158,6 @@ read from the saved database by one script.
    38   7ceb929    clock tree   -0.06 †          -0.11 †      +0.050      -         -     2,955,538*    channel_mouth.rst
    38   7ceb929    global route -0.20 †          -0.38 †      +0.053      0         -     2,971,452*    channel_mouth.rst
    38   7ceb929    detail route -0.127 (extr.)   -0.25        +0.033      -         0     2,971,452*    channel_mouth.rst
-   38   7ceb929    ECO          +0.103 (repair)  -            +0.054      -         -     -             channel_mouth.rst
+   38   7ceb929    ECO          +0.103 (repair)  -            +0.054      -         0     -             channel_mouth.rst
+   38   7ceb929    sign-off     -0.091           -0.091       -           -         0     -             channel_mouth.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================

@@ -272,5 +272,43 @@ to 1,050 um, ``8_eco_drc.rpt-10.rpt``). The first antenna round found 80
 nets over the ratio and routed back to no marker in 15 passes; the
 second found 11 and routed back to no marker in 7 passes (1,862, 329,
 206, 22, 7, 7 and 0 markers after its passes), where run 36's second
-round stalled at 4. Run 38's
-ECO end, final stage and sign-off are not in this record.
+round stalled at 4.
+
+9. Run 38's end and sign-off
+============================
+
+The third antenna round found 4 nets and routed back to no marker, and the
+buffer step put 2 buffers ahead of the pins still over the ratio (on
+``net5377``), routed in the same session with no marker left. The final
+stage, the views and the sign-off ran on that database. The build folder
+was lost when the machine was replaced before these figures were
+committed, so they are given as read from the sign-off's report.json at
+the time, and no report excerpt is kept.
+
+The verdict was SIGNOFF FAIL, with 25 checks passed, DRC (70 min), LVS,
+IR, clocks, routing, crossings, equivalence, the bench, coverage and
+mutants among them. The antenna check failed only because its pending
+row had no net under it. Three checks stayed open on their pending rows.
+
+.. table:: Run 38's sign-off misses
+
+   =========== ===================================================================
+   check       miss
+   =========== ===================================================================
+   slack       setup/func/ss_100C_1v60 -0.0906 ns on 1 of 21,987 endpoints,
+               ``u_regs.cap_addr[1]`` to ``u_regs.read_q[30]``, the register
+               file's read mux; the ECO had repaired it to +0.103 ns before the
+               reroute and the antenna rounds
+   electrical  slew at ss in func and shift, 9 pins over 0.75 ns, worst
+               ``_40060_/A`` and ``_40056_/Y`` at 0.7986 ns
+   record      12 of 18 figures away from runs/signoff.csv, which holds release
+               1.0's figures
+   =========== ===================================================================
+
+Of the project's own scripts, check-clock met all eight items (macro clock
+pins 3.441 to 3.834 ns, worst 0.209 ns from 3.65; capture 3.373 to 3.519
+ns, worst 0.077 ns from 3.45; loop 3.414 to 3.680 ns, worst 0.136 ns from
+3.55; insertion 3.834 ns; skew outside the groups 0.772 ns over 7,987
+sinks), and check-hold gave 0.35% of standard-cell area. The results of
+scan-shift, reset-xprop, check-schedule and the timing-model check were
+not read before the build folder was lost.
