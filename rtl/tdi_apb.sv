@@ -53,7 +53,10 @@ module tdi_apb (
 
   // An acknowledge may still be up from an access cut off by presetn, so
   // the chain starts at 1 and no request is raised before it has drained.
-  tdi_sync #(.WIDTH(1), .STAGES(2), .RESET_VALUE(1'b1)) u_ack_sync (
+  // A cell_clk reset raises the acknowledge too. It takes one stage more
+  // than the reset status, so that such an acknowledge is never seen
+  // ahead of the reset and taken for an answer.
+  tdi_sync #(.WIDTH(1), .STAGES(3), .RESET_VALUE(1'b1)) u_ack_sync (
     .clk   (pclk),
     .rst_n (rst_n),
     .d     (ack),
@@ -85,6 +88,8 @@ module tdi_apb (
   logic [1:0] access_cycles;
   logic       long_enough;
   logic       refuse;
+  logic       reset_seen;
+  logic       cut_off;
 
   assign access         = psel && penable && !pready && !busy;
   assign handshake_idle = !req && !ack_sync;
@@ -103,6 +108,22 @@ module tdi_apb (
       access_cycles <= access_cycles + 2'd1;
     end
   end
+
+  // Reset seen during the request. It is held, because a short cell_clk
+  // reset can be over before the acknowledge that it raised arrives.
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b0;
+    end else if (!busy) begin
+      reset_seen <= 1'b0;
+    end else if (!cell_ready) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // The answer of the cell_clk side is taken only from an access that no
+  // cell_clk reset has cut off
+  assign cut_off = reset_seen || !cell_ready;
 
   // A request cut off by a cell_clk reset stays up until the cell_clk side
   // answers it, so the four-phase sequence is never broken and a late
@@ -137,8 +158,8 @@ module tdi_apb (
           req     <= 1'b0;
           busy    <= 1'b0;
           pready  <= 1'b1;
-          pslverr <= ack_slverr;
-          prdata  <= ack_rdata;
+          pslverr <= cut_off || ack_slverr;
+          prdata  <= cut_off ? '0 : ack_rdata;
         end else if (refuse) begin
           busy    <= 1'b0;
           pready  <= 1'b1;

@@ -246,15 +246,14 @@ module tdi_regs #(
   // Handshake state machine
   // ---------------------------------------------------------------------------
 
-  // The acknowledge resets high with an error, so that an access in flight
-  // when this domain is reset completes with pslverr, and the pclk side
-  // raises no new request before the line has been seen low.
+  // The acknowledge resets high, so that an access in flight when this
+  // domain is reset is answered, and the pclk side raises no new request
+  // before the line has been seen low. The pclk side gives that answer its
+  // error from its own view of the reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state      <= UNARMED;
-      ack        <= 1'b1;
-      ack_slverr <= 1'b1;
-      ack_rdata  <= '0;
+      state <= UNARMED;
+      ack   <= 1'b1;
     end else begin
       case (state)
         UNARMED: begin
@@ -272,10 +271,8 @@ module tdi_regs #(
           state <= EXECUTE;
         end
         EXECUTE: begin
-          ack        <= 1'b1;
-          ack_slverr <= !known || (cap_write && refused);
-          ack_rdata  <= cap_write ? 32'h0 : read_q;
-          state      <= DONE;
+          ack   <= 1'b1;
+          state <= DONE;
         end
         default: begin
           if (!req_sync) begin
@@ -284,6 +281,15 @@ module tdi_regs #(
           end
         end
       endcase
+    end
+  end
+
+  // Answer to the pclk side, loaded while ack is low. It has no reset,
+  // because pclk may be sampling it when cell_rst_n is asserted.
+  always_ff @(posedge clk) begin
+    if (state == EXECUTE) begin
+      ack_slverr <= !known || (cap_write && refused);
+      ack_rdata  <= cap_write ? 32'h0 : read_q;
     end
   end
 

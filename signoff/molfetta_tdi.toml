@@ -66,8 +66,14 @@ reason = "no register field occupies bit 31"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo.wptr_gray", "u_fifo.rptr_gray", "u_fifo.wptr[5]", "u_fifo.rptr[5]", "u_fifo.w_req", "u_fifo.r_ack", "u_apb.req", "u_regs.ack", "u_regs.irq_level"]
-reason = "FIFO Gray pointers, the flush handshake, the APB request and acknowledge levels and the interrupt level, each through a synchronizer of its receiving domain"
+from   = ["u_fifo.wptr_gray", "u_fifo.rptr_gray", "u_fifo.wptr[5]", "u_fifo.rptr[5]", "u_fifo.w_req", "u_fifo.r_ack", "u_apb.req", "u_regs.irq_level"]
+reason = "FIFO Gray pointers, the flush handshake, the APB request level and the interrupt level, each through a synchronizer of its receiving domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ack"]
+stages = 3
+reason = "the APB acknowledge level, which a cell_clk reset also raises, passes three pclk stages, one more than the cell_clk reset status, so pclk never sees that acknowledge before the reset"
 
 [[crossing]]
 scheme = "reset"
@@ -98,7 +104,7 @@ reason = "the APB access is held while the request level is high, and cell_clk s
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.ack_rdata", "u_regs.ack_slverr"]
-reason = "read data and error are held while the acknowledge level is high, and pclk samples them after the synchronized acknowledge"
+reason = "read data and error have no reset and are loaded only while the acknowledge level is low, and pclk samples them after the three-stage acknowledge. The error of an access cut off by a cell_clk reset comes from the pclk reset status instead, and the read data are then 0"
 
 [[crossing]]
 scheme = "qualified"
