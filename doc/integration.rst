@@ -164,9 +164,10 @@ A reset of one domain reaches the others only through the handshakes of
 section 3, at their own clock edges. The registers read after
 ``cell_rst_n`` hold the reset values of the interface description, section
 4. An APB access to a register while the cell_clk domain is in reset
-completes with ``pslverr`` high and has no effect. After ``presetn``,
-``pready`` stays low until the synchronizer has released, and an access
-then completes normally.
+completes with ``pslverr`` high and has no effect. An access that starts
+less than three pclk cycles before the release may instead wait and
+complete normally after it. After ``presetn``, ``pready`` stays low until
+the synchronizer has released, and an access then completes normally.
 
 5. Output to frame reassembly
 =============================
@@ -241,8 +242,10 @@ The output during each reset is given below.
    ============== ======================================================================
    reset          output behaviour
    ============== ======================================================================
-   ``cell_rst_n`` The read side finishes the transfer that it offers (``out_valid``
-                  stays high until ``out_ready``), then flushes the FIFO. No further
+   ``cell_rst_n`` Until the flush request reaches it, for up to three fec_clk cycles
+                  after the assertion, the read side goes on offering cells from the
+                  FIFO. It finishes the transfer that it then offers (``out_valid``
+                  stays high until ``out_ready``) and flushes the rest. No further
                   cell is offered until new cells have been read after the reset.
    ``fec_rst_n``  ``out_valid`` is low during the reset and after it until the flush
                   handshake has completed and new cells have been read. The cells in

@@ -113,17 +113,20 @@ The register map is given below. Reset values are those after
    0x044  IRQ_EN           RW     0           one enable for each STATUS bit
    0x048  COMMIT           RW     0           write bit 0 = 1 to commit, bit 1 = 1 to cancel; reads 1 while pending
    0x04C  FRAME_CTRL       RW     0           shadow frame control, below
-   0x050  P0_BLOCK_STALLS  RO     0           [23:0] reader stalls of the last interval
-   0x054  P0_BLOCK_READS   RO     0           [23:0] reads of the last interval
+   0x050  P0_BLOCK_STALLS  RO     0           [23:0] reader stalls of the last interval, saturates at 16,777,215
+   0x054  P0_BLOCK_READS   RO     0           [23:0] reads of the last interval, saturates at 16,777,215
    0x058  P1_BLOCK_STALLS  RO     0           as P0_BLOCK_STALLS
    0x05C  P1_BLOCK_READS   RO     0           as P0_BLOCK_READS
-   0x060  FRAME_CELLS      RO     0           [15:0] cells of the last complete frame
-   0x064  FRAME_SYMBOLS    RO     0           [15:0] symbol starts of the last complete frame
+   0x060  FRAME_CELLS      RO     0           [15:0] cells of the last complete frame, saturates at 65,535
+   0x064  FRAME_SYMBOLS    RO     0           [15:0] symbol starts of the last complete frame, saturates at 65,535
    0x100  SCHED0..SCHED31  RW     0           shadow entries at 0x100 + 4e, below
    ====== ================ ====== =========== ===========================================
 
 Fields not listed read 0 and ignore writes. A write of a value outside a
-field's range completes with ``pslverr`` and has no effect. P\ *p*\ _ROWS,
+field's range completes with ``pslverr`` and has no effect. The range is
+checked on the field as the byte strobes leave it, with the bytes not
+strobed keeping their held value. A write to an RO register completes
+without ``pslverr`` and has no effect. P\ *p*\ _ROWS,
 P\ *p*\ _COLS and P\ *p*\ _UNIT can be written only while that pipe's MODE is
 0, and SPLIT and MERGE_LAG only while both MODE registers are 0. A write at
 any other time completes with ``pslverr`` and has no effect. A MODE write
@@ -149,7 +152,9 @@ The STATUS bits are set by events and cleared by writing 1.
    ===== ============== =====================================================
 
 ``irq`` is high while any STATUS bit and its IRQ_EN bit are both set. It
-follows STATUS within five pclk cycles.
+follows STATUS within five pclk cycles. While ``presetn`` is asserted
+``irq`` is low, and it follows STATUS again within five pclk cycles of the
+release.
 
 .. table:: FRAME_CTRL fields
 
@@ -218,9 +223,11 @@ The first cycle after each reset ends is defined below.
    ============= ==============================================================
    reset         behaviour at the first edge after release
    ============= ==============================================================
-   cell_rst_n    ``in_ready`` is low; it rises once the FIFO handshake has
-                 completed, within 12 cell_clk cycles. An APB access waits and
-                 then completes normally once the synchronizers have released.
+   cell_rst_n    ``in_ready`` is low. It rises once the FIFO handshake has
+                 completed, within 12 cell_clk cycles of the release, or of the
+                 acceptance of the cell offered at the reset, whichever is
+                 later. An APB access waits and then completes normally once
+                 the synchronizers have released.
    fec_rst_n     ``out_valid`` is low; cells reach the output once the flush
                  handshake has completed and new cells have been read.
    presetn       ``pready`` is low; an access that starts then waits and is

@@ -65,8 +65,11 @@ carries ``in_frame_start``, the shadow is copied to the active table, the
 commit is cleared and STATUS.SWAP is set. That cell already uses the new
 table. A frame start with no commit pending keeps the active table, sets
 STATUS.NO_COMMIT and treats the active frame-control flags as zero for that
-frame. A shadow write between a commit and its swap completes with
-``pslverr`` and has no effect.
+frame. The swap and its status bits take effect when the frame-start cell
+passes the demapper, which output back-pressure can delay after its
+acceptance. A COMMIT that arrives before then applies to that frame. A shadow
+write between a commit and its swap completes with ``pslverr`` and has no
+effect.
 
 Software can cancel a pending commit by writing COMMIT with bit 1 set. The
 commit is then cleared, the shadow is free for writes again, and the next
@@ -74,8 +77,9 @@ frame start keeps the active table and sets STATUS.NO_COMMIT. A commit that
 misses its frame start (it arrives just after it) would otherwise be applied
 at the following frame start, so software that finds the commit late cancels
 it, writes the next frame's table and commits again. A cancel in the cycle
-of an accepted frame-start cell comes too late: the swap takes place and the
-cancel has no effect. A cancel with no commit pending has no effect.
+in which a frame-start cell passes the demapper comes too late: the swap
+takes place and the cancel has no effect. A cancel with no commit pending has
+no effect.
 
 The frame control gives, for each pipe, a block-start flag, a load-branch
 flag and a start branch. These act on the first kept cell of the pipe in the
@@ -130,8 +134,9 @@ bank fill it unevenly.
 A block-mode pipe over its bound sets STATUS.P\ *p*\ _CAPACITY when it is
 enabled and never writes. A convolutional pipe is checked as the commutator
 reaches each branch for the first time: at the first ring that would end
-beyond the pipe's range, the status bit is set and the pipe stops writing and
-reading until its MODE is written again. No cell is ever written outside the
+beyond the pipe's range, the status bit is set and the pipe stops writing,
+reading and delivering cells, those of the bypass branch included, until its
+MODE is written with a new value. No cell is ever written outside the
 pipe's range.
 
 2.4 Block mode
@@ -200,13 +205,17 @@ software chooses K different from ``Nr mod 8`` of every convolutional pipe.
 K is limited to 4 so that every write lands before the next read of its word
 (section 3).
 
-The pipe starts at the first kept cell of a frame that flags a block start
-for the pipe, at branch 0, with every branch unprimed. A frame that also sets
-the pipe's load-branch flag starts at the given start branch instead. At a
-later frame with the load-branch flag, the first kept cell of the pipe takes
-the start branch, and the commutator goes on from there. The rings keep their
-contents and offsets, so the transmitter's commutator position can be taken
-up at any frame. Loading a start branch s takes up to s cycles, during which
+The pipe starts at the first kept cell of the first frame after its MODE
+write that flags a block start for the pipe, at branch 0, with every branch
+unprimed. Its cells before that frame are dropped, and a later flagged frame
+does not restart it. A frame that also sets the pipe's load-branch flag
+starts at the given start branch instead. At a later frame with the
+load-branch flag, the first kept cell of the pipe takes the start branch, and
+the commutator goes on from there. A start branch that is not below Nr when
+its frame starts is ignored, since FRAME_CTRL is checked against
+P\ *p*\ _ROWS only when it is written. The rings keep their contents and
+offsets, so the transmitter's commutator position can be taken up at any
+frame. Loading a start branch s takes up to max(s, 8) cycles, during which
 the pipe's cells wait in the queue.
 
 In convolutional mode a frame that flags a block start closes the interval
@@ -335,10 +344,12 @@ handshakes of section 4.2 and acts at the domain's own clock edge.
 
 ``cell_rst_n`` alone
    Clears the demapper, compressor, queue, issue stage, writer, reader, row
-   tables, configuration, schedule tables and the FIFO's write side. The
-   read side finishes the transfer that it offers (``out_valid`` stays high
-   until ``out_ready``) and then flushes. ``in_ready`` stays low until the
-   read side has acknowledged the flush.
+   tables, configuration, schedule tables and the FIFO's write side. Until
+   the flush request reaches it, for up to three fec_clk cycles after the
+   assertion, the read side goes on offering cells from the FIFO. It
+   finishes the transfer that it then offers (``out_valid`` stays high until
+   ``out_ready``) and flushes the rest. ``in_ready`` stays low until the read
+   side has acknowledged the flush.
 
 ``fec_rst_n`` alone
    Clears the FIFO's read side and the output register. The write side
@@ -357,8 +368,11 @@ No port accepts a transfer while the logic behind it is in reset.
 ``in_ready`` is low while the cell_clk domain or the FIFO is in reset or
 flushing. ``out_valid`` is low while the fec_clk domain is in reset. An APB
 access to a register while the cell_clk domain is in reset completes with
-``pslverr`` high and has no effect. A request that was pending across a
-cell_clk reset is answered after it with ``pslverr`` high and no effect.
+``pslverr`` high and has no effect. An access that starts less than three
+pclk cycles before the release may instead wait and complete normally after
+it. A request pending when ``cell_rst_n`` is asserted is answered with
+``pslverr`` high and no effect within six pclk cycles of the assertion, even
+while the reset lasts.
 
 The minimum length of each reset is 80 ns, four pclk periods. Two chains
 set it. The pclk synchronizer of the cell_clk reset status has two stages of
@@ -601,11 +615,16 @@ the one that 46% utilization gives on that netlist, and the floorplan keeps
 it from then on. A later RTL change needs a reason from a report, a review or
 a failing test.
 
-Two changes were made after the freeze, both in the schedule. The shadow
-table is written a byte at a time with an enable for each byte of each
-entry, because its read-modify-write was the worst setup path of the routed
-block in run 21. COMMIT gained its cancel bit (section 2.1) for case S5 of
-the design review. The outline is unchanged.
+Three changes were made after the freeze, two in the schedule and one in
+the register file. The shadow table is written a byte at a time with an
+enable for each byte of each entry, because its read-modify-write was the
+worst setup path of the routed block in run 21. COMMIT gained its cancel bit
+(section 2.1) for case S5 of the design review. The register file's write
+enables for the schedule, the status clear and the commit controls are
+decoded from the write command and the checks of their own addresses. They
+had waited for the range checks of every address, the worst setup path of
+runs 33 and 34 (run record Register-file write enables). The decode gives
+the same values as before. The outline is unchanged.
 
 .. table:: Frozen outline
 
