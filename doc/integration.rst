@@ -126,7 +126,7 @@ bound is the fec_clk period in both directions.
    signal                   from       to         scheme
    ======================== ========== ========== ===================================
    APB request level        pclk       cell_clk   two-flop synchronizer, held data
-   APB acknowledge level    cell_clk   pclk       two-flop synchronizer, held data
+   APB acknowledge level    cell_clk   pclk       three-flop synchronizer, held data
    cell_clk reset status    cell_rst_n pclk       two-flop synchronizer
    interrupt                cell_clk   pclk       two-flop synchronizer
    FIFO write pointer       cell_clk   fec_clk    Gray code, four stages

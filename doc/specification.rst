@@ -331,7 +331,7 @@ functional clocks are asynchronous to one another.
    signal                   from       to         scheme
    ======================== ========== ========== ===================================
    APB request level        pclk       cell_clk   two-flop synchronizer, held data
-   APB acknowledge level    cell_clk   pclk       two-flop synchronizer, held data
+   APB acknowledge level    cell_clk   pclk       three-flop synchronizer, held data
    cell_clk reset status    cell_rst_n pclk       two-flop synchronizer
    interrupt                cell_clk   pclk       two-flop synchronizer
    FIFO write pointer       cell_clk   fec_clk    Gray code, four stages
@@ -343,6 +343,12 @@ functional clocks are asynchronous to one another.
 The FIFO pointers pass through two stages more than the flush handshake. A
 pointer cleared by a reset therefore arrives after the flush request, which
 already blocks new offers, so a stale entry is never offered.
+
+The APB answer (read data and error) has no reset and is loaded only while
+the acknowledge is low. A cell_clk reset raises the acknowledge, which passes
+one stage more than the cell_clk reset status, so pclk sees the reset first.
+An access during which pclk has seen the reset is answered with ``pslverr``
+high and ``prdata`` 0, and the held answer is not used.
 
 4.3 Resets
 ----------
@@ -625,8 +631,8 @@ the one that 46% utilization gives on that netlist, and the floorplan keeps
 it from then on. A later RTL change needs a reason from a report, a review or
 a failing test.
 
-Three changes were made after the freeze, two in the schedule and one in
-the register file. The shadow table is written a byte at a time with an
+Five changes were made after the freeze, two in the schedule, two in the
+register file and its APB side, and one in the issue stage. The shadow table is written a byte at a time with an
 enable for each byte of each entry, because its read-modify-write was the
 worst setup path of the routed block in run 21. COMMIT gained its cancel bit
 (section 2.1) for case S5 of the design review. The register file's write
@@ -634,7 +640,12 @@ enables for the schedule, the status clear and the commit controls are
 decoded from the write command and the checks of their own addresses. They
 had waited for the range checks of every address, the worst setup path of
 runs 33 and 34 (run record Register-file write enables). The decode gives
-the same values as before. The outline is unchanged.
+the same values as before. The APB answer is held without a reset and the
+acknowledge passes three pclk stages (section 4.2), because a cell_clk reset
+could change the answer while pclk sampled it. The issue stage serves each
+merge in a cycle in which its bank is free (section 2.6), because a fixed
+merge cycle stalled the reader up to 456,079 times per million reads with two
+pipes alternating at one-cell subslices. The outline is unchanged.
 
 .. table:: Frozen outline
 
