@@ -40,6 +40,7 @@ module molfetta_tdi_tb;
   localparam real CELL_EVENT_NS  = 400.0;
   localparam int  FLUSH_GAP      = 40;
   localparam int  OLD_OUTPUTS    = 6;
+  localparam int  STALL_LIMIT    = 62500;
 
   function automatic logic [11:0] addr_mode(int p);   return p ? 12'h020 : 12'h010; endfunction
   function automatic logic [11:0] addr_rows(int p);   return p ? 12'h024 : 12'h014; endfunction
@@ -316,6 +317,8 @@ module molfetta_tdi_tb;
   // Reader figures
   int          worst_stall_ppm;
   int          interval_reports;
+  bit          limit_check;
+  int          intervals_over;
 
   // ===========================================================================
   // Status model
@@ -1556,6 +1559,15 @@ module molfetta_tdi_tb;
     ppm = reads > 0 ? int'((longint'(stalls) * 1000000) / reads) : 0;
     if (ppm > worst_stall_ppm) worst_stall_ppm = ppm;
     note($sformatf("pipe %0d interval: %0d stalls, %0d reads, %0d ppm", p, stalls, reads, ppm));
+
+    // Only the first interval over the limit in a phase is failed, so that
+    // one defect cannot use up the error count of the whole run
+    if (limit_check && ppm > STALL_LIMIT) begin
+      intervals_over++;
+      if (intervals_over == 1)
+        fail($sformatf("pipe %0d interval of %0d stalls in %0d reads is %0d ppm, over %0d",
+                       p, stalls, reads, ppm, STALL_LIMIT));
+    end
   endfunction
 
   task automatic read_interval(int p);
@@ -1631,10 +1643,69 @@ module molfetta_tdi_tb;
   endtask
 
   // ===========================================================================
+  // Stall phases
+  // ===========================================================================
+  // Convolutional pipe 0 (Nr 12, M 1) beside pipe 1, convolutional like it
+  // or a 12 x 12 block pipe, in gapless frames of 32 subslices of the given
+  // length that alternate the pipes. Only the first frame commits. The frame
+  // before the close is padded with dropped cells, so that the closing
+  // commit lands inside it while the input stays gapless.
+  localparam int CLOSE_PAD = 128;
+
+  task automatic stall_phase(bit with_block, int slice, int lag, int cells);
+    int      frames     = cells / (32 * slice);
+    int      stalls_at  = input_stall_cycles;
+    int      reports_at = interval_reports;
+    int      blocks_at;
+    int      expected;
+    int      stalls;
+    string   name;
+    realtime limit;
+
+    if (with_block) name = "convolutional and block pipes";
+    else name = "two convolutional pipes";
+    name = $sformatf("%s, %0d-cell subslices, merge lag %0d", name, slice, lag);
+    pipes_off();
+    reg_write(ADDR_MERGE_LAG, 32'(lag));
+    reg_write(ADDR_SPLIT, 32'd256);
+    configure_conv(0, 12, 1);
+    if (with_block) configure_block(1, 12, 12);
+    else configure_conv(1, 12, 1);
+    blocks_at = blocks_emitted[1];
+    plan.delete();
+    for (int e = 0; e < 32; e++) plan.push_back(subslice(slice * e, slice, e % 2));
+    intervals_over = 0;
+    note($sformatf("stall phase: %s, %0d frames", name, frames));
+
+    // Gapless frames, then the closing commit with both block starts
+    program_frame(frame_control(1, 1));
+    for (int f = 0; f < frames; f++) push_frame(32 * slice + (f == frames - 1 ? CLOSE_PAD : 0));
+    wait_frame_started();
+    program_frame(frame_control(1, 1));
+    if (tx_queue.size() == 0) fail($sformatf("%s: input ran dry before the closing frame", name));
+    push_frame(32 * slice);
+    wait_drain();
+
+    // Every closed interval read by the handler
+    expected = with_block ? 1 + blocks_emitted[1] - blocks_at : 2;
+    limit = $realtime + 20000.0;
+    while (interval_reports - reports_at < expected && $realtime < limit) @(posedge pclk);
+    if (interval_reports - reports_at < expected)
+      fail($sformatf("%s: %0d of %0d intervals reported", name, interval_reports - reports_at, expected));
+    if (intervals_over > 1) note($sformatf("%s: %0d intervals over the limit", name, intervals_over));
+
+    stalls = input_stall_cycles - stalls_at;
+    note($sformatf("%s: input stalled for %0d cycles", name, stalls));
+    if (stalls != 0) fail($sformatf("%s: gapless input stalled for %0d cycles", name, stalls));
+    check_status_quiet(8'h3F);
+  endtask
+
+  // ===========================================================================
   // Run: workload
   // ===========================================================================
   task automatic test_workload();
     apb_result_t result;
+    limit_check = 1'b1;
     reg_write(ADDR_IRQ_EN, 32'hC0);
     handler_run = 1'b1;
     fork
@@ -1679,6 +1750,17 @@ module molfetta_tdi_tb;
     send_frame(2000, frame_control(1, 1));
     send_frame(2000, frame_control(1, 1));
     wait_drain();
+    check_status_quiet(8'h3F);
+
+    // Stall phases, long where the merge lag equals the subslice length
+    for (int pair = 0; pair < 2; pair++)
+      for (int slice = 1; slice <= 4; slice++)
+        stall_phase(pair == 1, slice, slice, 6144);
+    for (int pair = 0; pair < 2; pair++)
+      for (int slice = 1; slice <= 4; slice++)
+        for (int lag = 1; lag <= 4; lag++)
+          if (lag != slice) stall_phase(pair == 1, slice, lag, 1536);
+
     handler_run = 1'b0;
     wait_pclk(40);
     check_status_quiet(8'hFF);
@@ -1691,12 +1773,11 @@ module molfetta_tdi_tb;
   // ===========================================================================
   // Counts renewed with BLOCK_DONE
   // ===========================================================================
-  // Convolutional pipe p alone (Nr = 12, merge lag 4, so that it stalls),
-  // configured again, fed one gapless frame of the given length, and its
-  // interval closed by a flagged frame-start cell accepted a given number of
-  // cell_clk edges before a register read is first sampled. The read
-  // bypasses the register model. Returns the value read, then the counts
-  // held once the pipe has settled.
+  // Convolutional pipe p alone (Nr = 12), configured again, fed one gapless
+  // frame of the given length, and its interval closed by a flagged
+  // frame-start cell accepted a given number of cell_clk edges before a
+  // register read is first sampled. The read bypasses the register model.
+  // Returns the value read, then the counts held once the pipe has settled.
   task automatic timed_close_read(int p, int cells, logic [11:0] address, int lead, output logic [31:0] value,
                                   output logic [31:0] stalls, output logic [31:0] reads);
     apb_result_t result;
@@ -1794,9 +1875,8 @@ module molfetta_tdi_tb;
     for (int lead = seen - 1; lead <= seen; lead++) begin
       for (int count = 0; count < 2; count++) begin
         timed_close_read(p, 200, ADDR_STATUS, 0, value, stalls[0], reads[0]);
-        if (stalls[0] == stalls[1] || reads[0] == reads[1])
-          fail($sformatf("pipe %0d intervals of 200 and 100 cells give the same counts, %0d and %0d",
-                         p, stalls[0], reads[0]));
+        if (reads[0] == reads[1])
+          fail($sformatf("pipe %0d intervals of 200 and 100 cells give the same count of %0d reads", p, reads[0]));
         timed_close_read(p, 100, count ? addr_reads(p) : addr_stalls(p), lead, value, stalls[1], reads[1]);
         previous = count ? reads[0] : stalls[0];
         renewed  = count ? reads[1] : stalls[1];
@@ -1916,8 +1996,8 @@ module molfetta_tdi_tb;
     if (stalls != 0) fail($sformatf("one Nr = 8 pipe in step counted %0d reader stalls", stalls));
     check_status_quiet(8'hFF);
 
-    // Merge lag equal to Nr mod 8, so reads wait at the commutator wrap.
-    // The counts must then hold until the next interval closes.
+    // One gapless pipe at Nr = 12 and merge lag 4 counts no reader stall,
+    // and its counts must hold until the next interval closes
     for (int p = 0; p < 2; p++) begin
       pipes_off();
       reg_write(ADDR_MERGE_LAG, 32'd4);
@@ -1930,7 +2010,7 @@ module molfetta_tdi_tb;
       reg_read(addr_stalls(p), stalls);
       reg_read(addr_reads(p), reads);
       report_interval(p, int'(stalls[23:0]), int'(reads[23:0]));
-      if (stalls == 0) fail($sformatf("pipe %0d with merge lag 4 at Nr 12 counted no reader stall", p));
+      if (stalls != 0) fail($sformatf("pipe %0d alone at Nr = 12 counted %0d reader stalls", p, stalls));
       send_frame(600, frame_control(0, 0));
       wait_drain();
       reg_read(addr_stalls(p), later_stalls);
@@ -2224,6 +2304,114 @@ module molfetta_tdi_tb;
   endtask
 
   // ===========================================================================
+  // APB read cut by cell_rst_n
+  // ===========================================================================
+  localparam logic [11:0] CUT_EARLIER   = ADDR_SCHED + 12'd16;
+  localparam logic [11:0] CUT_TARGET    = ADDR_SCHED + 12'd36;
+  localparam logic [31:0] EARLIER_VALUE = 32'h2C3A_0155;
+  localparam logic [31:0] TARGET_VALUE  = 32'h5B0E_63A9;
+
+  // Reads SCHED4, then SCHED9 with cell_rst_n asserted the given time after
+  // the setup edge of the second read and held for the given length, then
+  // reads SCHED9 again from the first pclk cycle after the release. The
+  // three reads bypass the register model. Returns 0 for a read completed
+  // before the assertion, 1 for one ended with pslverr, 2 for one completed
+  // normally after it.
+  task automatic cut_read(real offset, real length, output int outcome);
+    apb_result_t earlier;
+    apb_result_t result;
+    apb_result_t after;
+    realtime     asserted;
+    real         phase;
+    int          edges;
+
+    reg_write(CUT_EARLIER, EARLIER_VALUE);
+    reg_write(CUT_TARGET, TARGET_VALUE);
+    while (apb_busy || apb_requests.size() > 0) @(posedge pclk);
+    apb_transfer(1'b0, CUT_EARLIER, 32'h0, 4'h0, earlier);
+    if (earlier.error || earlier.data !== EARLIER_VALUE)
+      fail($sformatf("SCHED4 reads %h (pslverr %0b), expected %h", earlier.data, earlier.error, EARLIER_VALUE));
+
+    @(posedge pclk);
+    fork
+      apb_transfer(1'b0, CUT_TARGET, 32'h0, 4'h0, result);
+      begin
+        #(pclk_period + offset);
+
+        // An assertion at a cell_clk edge would race the flops that sample it
+        phase = $realtime - last_cell_edge;
+        if (phase < 0.05 || phase > cell_period - 0.05) #(0.1);
+        drive_cell_reset(1'b0);
+        asserted = $realtime;
+        #(length);
+        drive_cell_reset(1'b1);
+      end
+    join
+    apb_transfer(1'b0, CUT_TARGET, 32'h0, 4'h0, after);
+
+    if (result.finish <= asserted) begin
+      outcome = 0;
+      edges   = 0;
+      if (result.error || result.data !== TARGET_VALUE)
+        fail($sformatf("SCHED9 read before cell_rst_n returned %h (pslverr %0b), expected %h",
+                       result.data, result.error, TARGET_VALUE));
+    end else begin
+      edges = int'($ceil((result.finish - asserted) / pclk_period));
+      if (edges > 6)
+        fail($sformatf("SCHED9 read completed %0d pclk edges after cell_rst_n was asserted", edges));
+      if (result.error) begin
+        outcome = 1;
+        if (result.data !== 32'h0)
+          fail($sformatf("SCHED9 read cut by cell_rst_n ended with pslverr and prdata %h", result.data));
+      end else begin
+        outcome = 2;
+        if (result.data === EARLIER_VALUE)
+          fail($sformatf("SCHED9 read cut by cell_rst_n returned the value of the read before it, %h",
+                         result.data));
+        else if (result.data !== TARGET_VALUE)
+          fail($sformatf("SCHED9 read cut by cell_rst_n returned %h without pslverr, expected %h",
+                         result.data, TARGET_VALUE));
+        else if (edges > 3)
+          fail($sformatf("SCHED9 read completed normally %0d pclk edges after cell_rst_n was asserted", edges));
+      end
+    end
+    if (after.error || after.data !== 32'h0)
+      fail($sformatf("SCHED9 read from the first pclk cycle after the release returned %h (pslverr %0b)",
+                     after.data, after.error));
+    note($sformatf("cell_rst_n %0.1f ns after the setup edge for %0.0f ns: %0d pclk cycles, %0d edges after it, pslverr %0b, prdata %h",
+                   offset, length, result.cycles, edges, result.error, result.data));
+  endtask
+
+  // Offsets from the setup edge to one cycle past the completion of a read
+  // that follows another, in steps that drift across both clocks
+  task automatic cut_read_sweep();
+    apb_result_t result;
+    real         span;
+    real         length;
+    int          outcome;
+    int          outcomes [3];
+
+    while (apb_busy || apb_requests.size() > 0) @(posedge pclk);
+    apb_transfer(1'b0, ADDR_ID, 32'h0, 4'h0, result);
+    apb_transfer(1'b0, ADDR_PARAM, 32'h0, 4'h0, result);
+    span     = real'(result.cycles + 1) * pclk_period;
+    outcomes = '{0, 0, 0};
+    for (int step = 0; 0.7 + 3.3 * real'(step) < span; step++) begin
+      case (step % 3)
+        0:       length = 80.0;
+        1:       length = 400.0;
+        default: length = real'(rrange(90, 250));
+      endcase
+      cut_read(0.7 + 3.3 * real'(step), length, outcome);
+      outcomes[outcome]++;
+    end
+    note($sformatf("cut reads: %0d completed before cell_rst_n, %0d ended with pslverr, %0d completed normally",
+                   outcomes[0], outcomes[1], outcomes[2]));
+    if (outcomes[0] == 0 || outcomes[1] == 0)
+      fail("cell_rst_n sweep did not span the read from before its answer to after its completion");
+  endtask
+
+  // ===========================================================================
   // Run: cell_rst_n alone in mid-traffic
   // ===========================================================================
   task automatic test_reset_cell();
@@ -2301,6 +2489,9 @@ module molfetta_tdi_tb;
       fail($sformatf("gapless block burst after cell_rst_n stalled the input for %0d cycles", input_stall_cycles));
     if (blocks_emitted[0] < 4) fail("burst after cell_rst_n emitted too few blocks");
     check_status_quiet(8'hFF);
+
+    // A register read cut by cell_rst_n at each phase of its handshake
+    cut_read_sweep();
   endtask
 
   // ===========================================================================
@@ -2923,6 +3114,8 @@ module molfetta_tdi_tb;
     apb_timeout_stretch = 1'b0;
     worst_stall_ppm = 0;
     interval_reports = 0;
+    limit_check = 1'b0;
+    intervals_over = 0;
     handler_run = 1'b0;
     feeding = 1'b0;
     write_window_start = 0;
