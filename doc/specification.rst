@@ -212,7 +212,10 @@ the commutator goes on from there. A start branch that is not below Nr when
 its frame starts is ignored, since FRAME_CTRL is checked against
 P\ *p*\ _ROWS only when it is written. The rings keep their contents and
 offsets, so the transmitter's commutator position can be taken up at any
-frame. Loading a start branch s takes up to max(s, 8) cycles, during which
+frame. A load that moves the commutator waits, once it has reached the
+start branch, until every write of the pipe in flight has been presented to
+port 0, because it may visit again a branch visited less than eight grants
+before. Loading a start branch s takes up to max(s, 8) cycles, during which
 the pipe's cells wait in the queue.
 
 In convolutional mode a frame that flags a block start closes the interval
@@ -231,13 +234,17 @@ two pipes interleave at the output.
 
 A merge waits in the issue stage until a cycle in which the stage does not
 read its bank. Each cycle the stage serves at most one waiting merge, the
-oldest one whose bank differs from the bank of the read that the stage issues
-or tries to issue in that cycle. A merge that has waited three cycles is
-served in the fourth whatever the read. If the read then falls in its bank,
-nothing is granted, and the cycle counts as one reader stall for the pipe of
-the blocked read. This is the only cause of reader stalls. The loop of next
-branch or row, bank decode, compare with the bank of the merge that is due
-and grant closes in one cycle of cell_clk.
+oldest one whose bank differs from the bank of the read that the stage
+issues in that cycle. A read held back for room in the FIFO, a start-branch
+walk or the writer issues nothing, so back-pressure does not hold the merges.
+Merges are served, and the write pipeline drains, while the stage is stopped
+for any reason. A merge that has waited three cycles is served in the fourth
+whatever the read. If the read then falls in its bank, nothing is granted,
+and the cycle counts as one reader stall for the pipe of the blocked read.
+This is the only cause of reader stalls. The loop of next branch or row,
+bank decode, compare with the waiting merges' banks, choice of the merge
+served and grant closes in one cycle of cell_clk, and the waiting merges are
+held in loop flops.
 
 A fixed merge cycle would not meet the limit of section 2.7, because row or
 branch r of either pipe lives in bank ``r mod 8``. Two pipes that alternate

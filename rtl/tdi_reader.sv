@@ -414,9 +414,12 @@ module tdi_reader (
     // after the cell's own read
     merge_new      = grant_cell && head_conv && head_read && rt_rd_entry[head_pipe][1];
 
-    // Otherwise the oldest waiting merge whose bank the stage does not try
-    // to read takes its bank
-    claim          = (w_run && head_live && !head_wait && head_read) || alone_want;
+    // Otherwise the oldest waiting merge whose bank the stage does not read
+    // takes its bank. A read held back for FIFO room, a walk or the writer
+    // takes no bank, so that back-pressure does not hold the merges until
+    // they fall due.
+    claim          = (w_run && head_live && !head_wait && head_read && head_room) ||
+                     (alone_want && loop_room_q);
     claim_bank     = alone_want ? alone_bank : head_bank;
     for (int a = 1; a <= 3; a++)
       merge_free[a] = loop_merge_valid_q[a] && !(claim && loop_merge_bank_q[a] == claim_bank);
