@@ -13,7 +13,10 @@ Design review record
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. Each finding below was worked
 through a concrete case. A second set of cases (S1 to S6) came from a later
-reading of the plan against the requirements. The table gives each case, its
+reading of the plan against the requirements. Cases S7 and S8 came from
+tests at the ports and of the crossing structure after layout, and cases V1
+to V4 from a review of the merge rule that S7 brought, by a reviewer who saw
+only the requirements and the specification. The table gives each case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg.
 
@@ -144,7 +147,7 @@ The findings and their coverage are listed below.
        offered and must be held.
      - serious
      - The pointers cross through two stages more than the flush request,
-       which blocks new offers at once.
+       which blocks new offers once it arrives.
      - ``reset_cell`` and ``reset_sweep``; FIFO scratch test of the case
    * - S5
      - Software writes the table of frame n and commits just after frame
@@ -153,8 +156,8 @@ The findings and their coverage are listed below.
      - serious
      - COMMIT bit 1 cancels a pending commit and frees the shadow. Software
        that finds its commit late cancels it, writes the next frame's table
-       and commits again. A cancel in the cycle of the frame-start cell has
-       no effect.
+       and commits again. A cancel in the cycle in which the frame-start
+       cell passes the demapper has no effect.
      - ``cancel``, with a cancel placed in the cycle of the frame-start
        cell; model test of the cancel
    * - S6
@@ -168,3 +171,66 @@ The findings and their coverage are listed below.
      - ``reset_cell`` and ``reset_sweep``: cell_rst_n alone and with the
        other resets in mixed traffic, the convolutional pipe configured
        again, and every later output compared with the model
+   * - S7
+     - Two convolutional pipes, Nr = 12, M = 1, one-cell subslices that
+       alternate the pipes, gapless. A merge claimed its bank exactly
+       MERGE_LAG cycles after its cell's read, and the other pipe's read at
+       the same branch number fell in that bank: 456,079 reader stalls per
+       million reads, and the input stalled. Every MERGE_LAG meets some
+       legal schedule, and a block pipe read beside a convolutional pipe
+       does the same.
+     - serious
+     - A merge waits for a cycle in which its bank is not read, one served
+       a cycle, and is served in its fourth cycle at the latest. Every
+       write reaches port 0 in cycle 7. MERGE_LAG has no effect.
+     - ``workload``: 32 stall phases of two pipe pairs, subslices of one to
+       four cells, every MERGE_LAG; model stall study
+   * - S8
+     - A register read is answered, and cell_rst_n falls as pclk loads
+       ``prdata`` and ``pslverr``. The reset cleared the held answer while
+       its qualifier stayed high, so pclk could sample bits in transition.
+     - serious
+     - The answer has no reset. The acknowledge passes three pclk stages,
+       one more than the reset status, and an access during which pclk saw
+       the reset ends with ``pslverr`` and ``prdata`` 0.
+     - crossings check (the acknowledge declared with three stages);
+       ``reset_cell``: a read cut by cell_rst_n at each phase of its
+       handshake
+   * - V1
+     - A start-branch load jumps back to a branch visited less than eight
+       grants before. Its read and its merge read miss the write still in
+       flight, or meet it at one edge.
+     - serious
+     - Settled by the design: a load that moves the commutator waits until
+       every write of its pipe in flight has been presented to port 0. The
+       specification, section 2.5, now states it.
+     - ``branch``: gapless pipes loaded just behind and just ahead of their
+       commutators
+   * - V2
+     - Two convolutional pipes, Nr = 8, M = 2, one-cell subslices, the FIFO
+       full with one cell taken every 5 fec_clk cycles. The head read held
+       back for FIFO room kept the previous cell's merge from its bank until
+       the merge fell due, which then stalled that read: 0.36 stalls per
+       read.
+     - serious
+     - A read held back for FIFO room, a walk or the writer takes no bank
+       from the merges.
+     - ``conv``: the case above at one cell every 5 and every 4 fec_clk
+       cycles
+   * - V3
+     - The grant of one cycle depends on which merge the previous cycle
+       served, so the arbitration loop runs through the waiting merges.
+     - minor
+     - The waiting merges are held in loop flops, which the loop group of
+       the clock schedule holds, and their choice is part of the loop that
+       closes in one cycle.
+     - timing of the loop group at placement and after routing
+   * - V4
+     - fec_rst_n stops the issue stage for about seven cycles with merges
+       waiting. If they were not served, their writes would go out without
+       the lower half.
+     - minor
+     - Merges are served and the write pipeline drains while the stage is
+       stopped, as the specification now states.
+     - ``reset_fec`` and ``reset_sweep``: every later output compared with
+       the model
