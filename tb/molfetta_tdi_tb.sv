@@ -1701,6 +1701,91 @@ module molfetta_tdi_tb;
   endtask
 
   // ===========================================================================
+  // Late-merge phases
+  // ===========================================================================
+  // Two convolutional pipes in short gapless frames, every frame committed
+  // with both block starts, so that every frame closes an interval. The
+  // subslices follow one another from cell 0, one digit of each string a
+  // subslice.
+  //
+  // A commit and the four count reads of one frame take longer than its
+  // cells, so the phase runs twice from the same MODE writes and each pass
+  // reads the intervals of one pipe. The issue stage sees the same cells in
+  // the same cycles in both passes.
+  localparam int LATE_FRAMES = 10;
+
+  function automatic int digit(string text, int index);
+    return int'(text[index]) - 48;
+  endfunction
+
+  task automatic late_merge_phase(string name, int rows0, int unit0, int rows1, int unit1,
+                                  string lengths, string owners);
+    int frame_cells;
+    int frames_at;
+    int stalls_at;
+    int reports_at;
+    int closed_at [2];
+    int stalls;
+
+    plan.delete();
+    frame_cells = 0;
+    for (int e = 0; e < 32; e++) begin
+      plan.push_back(subslice(frame_cells, digit(lengths, e), digit(owners, e)));
+      frame_cells += digit(lengths, e);
+    end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      pipes_off();
+      reg_write(ADDR_MERGE_LAG, 32'd1);
+      reg_write(ADDR_SPLIT, 32'd256);
+      configure_conv(0, rows0, unit0);
+      configure_conv(1, rows1, unit1);
+      note($sformatf("late-merge phase %s, pipe %0d counts: Nr %0d M %0d beside Nr %0d M %0d, %0d frames of %0d cells",
+                     name, pass, rows0, unit0, rows1, unit1, LATE_FRAMES, frame_cells));
+      intervals_over = 0;
+      stalls_at      = input_stall_cycles;
+      reports_at     = interval_reports;
+      closed_at      = intervals_closed;
+
+      // Gapless frames, then one more that closes the last interval
+      program_frame(frame_control(1, 1));
+      frames_at = frames_accepted;
+      for (int f = 0; f <= LATE_FRAMES; f++) push_frame(frame_cells);
+
+      // Next commit and the counts closed by this frame start. The closing
+      // frame has no commit ahead of its reads, so they wait for the close
+      // to settle instead.
+      for (int f = 0; f <= LATE_FRAMES; f++) begin
+        while (frames_accepted < frames_at + f + 1) @(posedge cell_clk);
+        if (f < LATE_FRAMES) program_frame(frame_control(1, 1));
+        else #(CELL_EVENT_NS);
+        if (f == 0) continue;
+        if (frames_accepted != frames_at + f + 1)
+          fail($sformatf("late-merge phase %s: frame %0d began before its commit", name, f + 1));
+        read_interval(pass);
+        if (intervals_closed[pass] != closed_at[pass] + f)
+          fail($sformatf("late-merge phase %s: pipe %0d counts of frame %0d read after the next close",
+                         name, pass, f - 1));
+      end
+      wait_drain();
+
+      for (int p = 0; p < 2; p++)
+        if (intervals_closed[p] - closed_at[p] != LATE_FRAMES)
+          fail($sformatf("late-merge phase %s: pipe %0d closed %0d intervals, expected %0d",
+                         name, p, intervals_closed[p] - closed_at[p], LATE_FRAMES));
+      if (interval_reports - reports_at != LATE_FRAMES)
+        fail($sformatf("late-merge phase %s: %0d of %0d intervals read",
+                       name, interval_reports - reports_at, LATE_FRAMES));
+      if (intervals_over > 1) note($sformatf("late-merge phase %s: %0d intervals over the limit", name, intervals_over));
+
+      stalls = input_stall_cycles - stalls_at;
+      note($sformatf("late-merge phase %s: input stalled for %0d cycles", name, stalls));
+      if (stalls != 0) fail($sformatf("late-merge phase %s: gapless input stalled for %0d cycles", name, stalls));
+      check_status_quiet(8'h3F);
+    end
+  endtask
+
+  // ===========================================================================
   // Run: workload
   // ===========================================================================
   task automatic test_workload();
@@ -1763,6 +1848,11 @@ module molfetta_tdi_tb;
 
     handler_run = 1'b0;
     wait_pclk(40);
+
+    // Late merges, with the counts read by the phase itself
+    late_merge_phase("A", 10, 1, 25, 3, "34334241131221111422232411214433", "01011000100111010001111001101110");
+    late_merge_phase("B", 12, 2, 10, 2, "24213414134342321243413111334142", "10011001010100100001001010111100");
+
     check_status_quiet(8'hFF);
     if (interval_reports < 4) fail($sformatf("only %0d reader intervals reported", interval_reports));
 
