@@ -299,6 +299,11 @@ module molfetta_tdi_tb;
   int          shift_max;
   int          ready_mode;
   int          ready_low_percent;
+  int          ready_period;
+  int          ready_phase;
+  bit          count_slots;
+  int          ready_slots;
+  int          missed_slots;
   logic [31:0] plan [$];
 
   // Resets
@@ -319,6 +324,8 @@ module molfetta_tdi_tb;
   int          interval_reports;
   bit          limit_check;
   int          intervals_over;
+  int          reported_stalls [2];
+  int          reported_reads [2];
 
   // ===========================================================================
   // Status model
@@ -1254,6 +1261,10 @@ module molfetta_tdi_tb;
           fail("offered output cell changed before out_ready");
       end
       if (out_valid === 1'b1 && out_ready) output_cell(int'(out_pipe), out_i, out_q, out_block_start);
+      if (count_slots && out_ready) begin
+        ready_slots++;
+        if (out_valid !== 1'b1) missed_slots++;
+      end
       offer_pending     = out_valid === 1'b1 && !out_ready;
       offer_pipe        = out_pipe;
       offer_i           = out_i;
@@ -1264,6 +1275,10 @@ module molfetta_tdi_tb;
     case (ready_mode)
       0:       out_ready <= 1'b1;
       1:       out_ready <= rnd(100) >= ready_low_percent;
+      3: begin
+        ready_phase = (ready_phase + 1) % ready_period;
+        out_ready <= ready_phase == 0;
+      end
       default: out_ready <= 1'b0;
     endcase
   end
@@ -1558,6 +1573,8 @@ module molfetta_tdi_tb;
     end
     ppm = reads > 0 ? int'((longint'(stalls) * 1000000) / reads) : 0;
     if (ppm > worst_stall_ppm) worst_stall_ppm = ppm;
+    reported_stalls[p] = stalls;
+    reported_reads[p]  = reads;
     note($sformatf("pipe %0d interval: %0d stalls, %0d reads, %0d ppm", p, stalls, reads, ppm));
 
     // Only the first interval over the limit in a phase is failed, so that
@@ -1956,6 +1973,96 @@ module molfetta_tdi_tb;
   endtask
 
   // ===========================================================================
+  // Merges under output back-pressure
+  // ===========================================================================
+  // Two Nr = 8 pipes at M = 2 alternate one-cell subslices, so that each
+  // read falls in the bank of the merge left by the cell before it. Frame
+  // reassembly takes one cell every 5 fec_clk cycles over the first interval
+  // and every 4 over the second, which keeps the FIFO full and holds most
+  // reads back for room. The close is committed inside the frame before it.
+  localparam int PACED_FRAMES = 64;
+
+  task automatic paced_merges();
+    int      periods [2] = '{5, 4};
+    int      reports_at;
+    int      stalls_at;
+    int      slots_at;
+    int      missed_at;
+    int      fill_frame;
+    realtime limit;
+
+    pipes_off();
+    reg_write(ADDR_MERGE_LAG, 32'd1);
+    reg_write(ADDR_SPLIT, 32'd256);
+    configure_conv(0, 8, 2);
+    configure_conv(1, 8, 2);
+    plan.delete();
+    for (int e = 0; e < 32; e++) plan.push_back(subslice(e, 1, e % 2));
+    reg_write(ADDR_IRQ_EN, 32'hC0);
+    limit_check    = 1'b1;
+    count_stalls   = 1'b1;
+    handler_run    = 1'b1;
+    fork
+      block_done_handler();
+    join_none
+
+    // Both pipes started by the first frame
+    ready_period = periods[0];
+    ready_phase  = 0;
+    ready_mode   = 3;
+    program_frame(frame_control(1, 1));
+    push_frame(32);
+
+    for (int pace = 0; pace < 2; pace++) begin
+      ready_period   = periods[pace];
+      reports_at     = interval_reports;
+      stalls_at      = input_stall_cycles;
+      slots_at       = ready_slots;
+      missed_at      = missed_slots;
+      intervals_over = 0;
+      fill_frame     = frames_pushed + 3;
+      repeat (PACED_FRAMES - 1) push_frame(32);
+
+      // Output slots counted once the FIFO has filled, from the fourth frame
+      while (frames_accepted < fill_frame) @(posedge cell_clk);
+      count_slots = 1'b1;
+
+      // The closing commit waits until the frame start before it has passed
+      // the demapper, which the back-pressure delays after its acceptance
+      wait_frame_started();
+      while (cells_accepted < frame_first_cell + 16) @(posedge cell_clk);
+      program_frame(frame_control(1, 1));
+      if (tx_queue.size() == 0 && !have_cell)
+        fail($sformatf("paced merges, one cell every %0d cycles: input ran dry before the closing frame",
+                       periods[pace]));
+      push_frame(32);
+      wait_frame_started();
+      count_slots = 1'b0;
+
+      limit = $realtime + 20000.0;
+      while (interval_reports - reports_at < 2 && $realtime < limit) @(posedge pclk);
+      if (interval_reports - reports_at < 2)
+        fail($sformatf("paced merges, one cell every %0d cycles: %0d of 2 intervals reported",
+                       periods[pace], interval_reports - reports_at));
+      note($sformatf("paced merges, one cell every %0d fec_clk cycles: pipe 0 %0d stalls in %0d reads, pipe 1 %0d stalls in %0d reads",
+                     periods[pace], reported_stalls[0], reported_reads[0], reported_stalls[1], reported_reads[1]));
+      note($sformatf("paced merges, one cell every %0d fec_clk cycles: input stalled %0d cycles, %0d of %0d output slots missed",
+                     periods[pace], input_stall_cycles - stalls_at, missed_slots - missed_at, ready_slots - slots_at));
+      if (missed_slots != missed_at || input_stall_cycles == stalls_at)
+        fail($sformatf("paced merges, one cell every %0d cycles: the FIFO did not stay full", periods[pace]));
+    end
+
+    wait_drain();
+    handler_run  = 1'b0;
+    ready_mode   = 0;
+    count_stalls = 1'b0;
+    limit_check  = 1'b0;
+    wait_pclk(40);
+    reg_write(ADDR_IRQ_EN, 32'h0);
+    check_status_quiet(8'hFF);
+  endtask
+
+  // ===========================================================================
   // Run: convolutional mode at Nr = 8
   // ===========================================================================
   task automatic test_conv();
@@ -2025,6 +2132,9 @@ module molfetta_tdi_tb;
     for (int p = 0; p < 2; p++) counts_with_block_done(p);
     reg_write(ADDR_STATUS, 32'hFF);
     check_status_quiet(8'hFF);
+
+    paced_merges();
+    $display("FIGURE reader_stall_ppm %0d", worst_stall_ppm);
   endtask
 
   // ===========================================================================
@@ -3103,6 +3213,11 @@ module molfetta_tdi_tb;
     shift_max = 4;
     ready_mode = 0;
     ready_low_percent = 0;
+    ready_period = 1;
+    ready_phase = 0;
+    count_slots = 1'b0;
+    ready_slots = 0;
+    missed_slots = 0;
     cell_reset_asserts = 0;
     cell_reset_releases = 0;
     fec_reset_asserts = 0;
@@ -3113,6 +3228,8 @@ module molfetta_tdi_tb;
     apb_busy = 1'b0;
     apb_timeout_stretch = 1'b0;
     worst_stall_ppm = 0;
+    reported_stalls = '{0, 0};
+    reported_reads = '{0, 0};
     interval_reports = 0;
     limit_check = 1'b0;
     intervals_over = 0;
