@@ -18,14 +18,18 @@ import tdi_model as m
 # Workload
 # -----------------------------------------------------------------------------
 
-ROW_COUNTS     = (8, 9, 10, 11, 12, 16, 24, 32, 64, 96, 120, 121, 122, 123)
-UNITS          = (1, 4)
-SUBSLICES      = 32
-SUBSLICE_CELLS = 64
-FRAMES         = 16
-BLOCK_COLS     = 16
-IDLE_PROB      = 0.5
-SEED           = 1
+ROW_COUNTS      = (8, 9, 10, 11, 12, 16, 24, 32, 64, 96, 120, 121, 122, 123)
+UNITS           = (1, 4)
+LAGS            = (1, 2, 3, 4)
+SUBSLICES       = 32
+SUBSLICE_CELLS  = 64
+FRAMES          = 16
+INTERVAL_CELLS  = 2048
+BLOCK_COLS      = 16
+IDLE_PROB       = 0.5
+SEED            = 1
+PHASE_SUBSLICES = (1, 2, 3, 4)
+PHASE_INTERVALS = 8
 
 PIPE_MODES = {
     "block1": (m.MODE_BLOCK, m.MODE_OFF),
@@ -36,12 +40,20 @@ PIPE_MODES = {
 }
 
 
-def small_lag(rows):
-    return 2 if rows % 8 == 1 else 1
+# Gap patterns of period 1 to 4 that do not repeat a shorter one. A 1 puts
+# an idle cycle ahead of the cell.
+def periodic_patterns():
+    patterns = []
+    for period in range(1, 5):
+        for value in range(1 << period):
+            pattern = format(value, f"0{period}b")
+            if not any(period % part == 0 and pattern == pattern[:part] * (period // part)
+                       for part in range(1, period)) and pattern != "0":
+                patterns.append(pattern)
+    return patterns
 
 
-def large_lag(rows):
-    return 3 if rows % 8 == 4 else 4
+PHASE_GAPS = ["gapless", "random"] + periodic_patterns()
 
 
 def split_for(modes):
@@ -152,6 +164,81 @@ def reader_case(case):
         reads = sum(r for _, r in intervals)
         result.append((mode, max(rates), 1e6 * stalls / reads, len(intervals), reads // len(intervals)))
     return case, result, model.input_stalls
+
+
+# -----------------------------------------------------------------------------
+# Short subslices alternating the pipes
+# -----------------------------------------------------------------------------
+
+# Frames of SUBSLICES subslices of one length, alternating pipe 0 and pipe 1.
+# A convolutional pipe flags a block start every flag_every frames. With
+# loads, pipe 0 takes start branch i at interval i and a convolutional pipe 1
+# branch 0, so that the intervals see the pipes eight bank offsets apart.
+def alternating_run(kind, rows, cols, unit, lag, subslice, gaps, loads):
+    modes = PIPE_MODES[kind]
+    model = m.MolfettaTdi(keep_data=False, check_capacity=False)
+    configure(model, modes, (rows, rows), (cols, cols), unit, lag, 256)
+
+    entries = [m.sched_entry(subslice * e, subslice, e & 1) for e in range(SUBSLICES)]
+    cells = frame_cells(subslice * SUBSLICES)
+    flag_every = max(1, INTERVAL_CELLS // len(cells))
+    rng = random.Random(SEED)
+    sent = 0
+    for frame in range(PHASE_INTERVALS * flag_every + 1):
+        if frame % flag_every == 0:
+            conv = int(modes[1] == m.MODE_CONV)
+            flags = m.frame_ctrl(block_start=(1, int(conv or frame == 0)),
+                                 load_branch=(int(loads), int(loads) & conv),
+                                 start_branch=(frame // flag_every % 8, 0))
+            commit(model, entries if frame == 0 else [], flags)
+        for cell in cells:
+            if gaps == "random":
+                while rng.random() < IDLE_PROB:
+                    model.step(None)
+            elif gaps != "gapless" and gaps[sent % len(gaps)] == "1":
+                model.step(None)
+            sent += 1
+            while not model.step(cell):
+                pass
+    m.drain(model)
+    return model
+
+
+# Worst interval of either pipe in ppm, with all stalls and reads
+def interval_figures(model, case):
+    worst = 0.0
+    stalls = reads = 0
+    for pipe in model.pipes:
+        if not pipe.intervals:
+            raise RuntimeError(f"no complete interval in case {case}")
+        worst = max([worst] + [1e6 * a / b for a, b in pipe.intervals])
+        stalls += sum(a for a, _ in pipe.intervals)
+        reads += sum(b for _, b in pipe.intervals)
+    return worst, stalls, reads
+
+
+def phase_case(case):
+    kind, rows, unit, lag, subslice, gaps = case
+    model = alternating_run(kind, rows, BLOCK_COLS, unit, lag, subslice, gaps, True)
+    return case, interval_figures(model, case)
+
+
+# Nr = 12, M = 1, gapless, no loads, so that two convolutional pipes run in
+# step. The block pipe has Nc = 12.
+NAMED_CASES = [
+    ("a", "conv2", 1, 1),
+    ("b", "conv2", 2, 2),
+    ("c", "conv2", 3, 3),
+    ("d", "mixed", 1, 1),
+]
+
+
+def named_case(case):
+    name, kind, lag, subslice = case
+    model = alternating_run(kind, 12, 12, 1, lag, subslice, "gapless", False)
+    _, stalls, reads = interval_figures(model, case)
+    each = [max([0.0] + [1e6 * a / b for a, b in p.intervals]) for p in model.pipes]
+    return case, each, stalls, reads
 
 
 # -----------------------------------------------------------------------------
@@ -312,35 +399,68 @@ def figure(figures):
     return f"{ppm(worst)} / {ppm(mean)}"
 
 
-def reader_table(results, kind, lag_rule):
-    header = ["Nr", "K", "fits"] + [f"M={unit} {label}" for unit in UNITS
-                                    for label in ("gapless", "random")]
+def reader_table(results, kind):
+    header = ["Nr", "fits"] + [f"M={unit} {label}" for unit in UNITS
+                               for label in ("gapless", "random")]
     rows = []
     for nr in ROW_COUNTS:
-        lag = lag_rule(nr)
         fit = "/".join("yes" if fits(PIPE_MODES[kind], nr, unit) else "no" for unit in UNITS)
-        row = [nr, lag, fit]
+        row = [nr, fit]
         for unit in UNITS:
             for idle_prob in (0.0, IDLE_PROB):
-                row.append(figure(results[(kind, nr, unit, lag, idle_prob, SUBSLICE_CELLS, 1)]))
+                row.append(figure(results[(kind, nr, unit, 1, idle_prob, SUBSLICE_CELLS, 1)]))
         rows.append(row)
     return rst_table(header, rows)
 
 
 def block_table(results):
-    header = ["Nr", "K", "fits"] + [f"{pipes} {label}" for pipes in ("one pipe", "two pipes")
-                                    for label in ("gapless", "random")]
+    header = ["Nr", "fits"] + [f"{pipes} {label}" for pipes in ("one pipe", "two pipes")
+                               for label in ("gapless", "random")]
     rows = []
     for nr in ROW_COUNTS:
-        lag = small_lag(nr)
         fit = "/".join("yes" if fits(PIPE_MODES[kind], nr, 1) else "no"
                        for kind in ("block1", "block2"))
-        row = [nr, lag, fit]
+        row = [nr, fit]
         for kind in ("block1", "block2"):
             for idle_prob in (0.0, IDLE_PROB):
-                row.append(figure(results[(kind, nr, 1, lag, idle_prob, SUBSLICE_CELLS, 1)]))
+                row.append(figure(results[(kind, nr, 1, 1, idle_prob, SUBSLICE_CELLS, 1)]))
         rows.append(row)
     return rst_table(header, rows)
+
+
+# Phase runs are (case, (worst, stalls, reads)) with the case fields
+# (kind, Nr, M, K, subslice, gaps).
+def worst_of(runs, keep=lambda case: True):
+    return ppm(max((figures[0] for case, figures in runs if keep(case)), default=0.0))
+
+
+def phase_tables(phases):
+    rows = []
+    for kind in ("conv2", "mixed"):
+        for subslice in PHASE_SUBSLICES:
+            runs = [(case, figures) for case, figures in phases.items()
+                    if case[0] == kind and case[4] == subslice]
+            row = [kind, subslice,
+                   worst_of(runs, lambda case: case[5] == "gapless"),
+                   worst_of(runs, lambda case: case[5] not in ("gapless", "random")),
+                   worst_of(runs, lambda case: case[5] == "random")]
+            row += [worst_of(runs, lambda case: case[3] == lag) for lag in LAGS]
+            row += [sum(f[1] for _, f in runs), f"{sum(f[2] for _, f in runs):,}"]
+            rows.append(row)
+    by_kind = rst_table(["pipes", "subslice", "gapless", "periodic gaps", "random gaps"]
+                        + [f"K={lag}" for lag in LAGS] + ["stalls", "reads"], rows)
+
+    rows = []
+    for nr in ROW_COUNTS:
+        row = [nr]
+        for kind in ("conv2", "mixed"):
+            for unit in UNITS:
+                row.append(worst_of([(c, f) for c, f in phases.items()
+                                     if c[:3] == (kind, nr, unit)]))
+        rows.append(row)
+    by_rows = rst_table(["Nr"] + [f"{kind} M={unit}" for kind in ("conv2", "mixed")
+                                  for unit in UNITS], rows)
+    return by_kind, by_rows
 
 
 # -----------------------------------------------------------------------------
@@ -356,51 +476,58 @@ def main():
 
     reader_cases = []
     for kind in PIPE_MODES:
-        lag_rules = (small_lag,) if kind.startswith("block") else (small_lag, large_lag)
         units = (1,) if kind.startswith("block") else UNITS
         for nr in ROW_COUNTS:
-            for lag_rule in lag_rules:
-                for unit in units:
-                    for idle_prob in (0.0, IDLE_PROB):
-                        reader_cases.append((kind, nr, unit, lag_rule(nr), idle_prob, SUBSLICE_CELLS, 1))
+            for unit in units:
+                for idle_prob in (0.0, IDLE_PROB):
+                    reader_cases.append((kind, nr, unit, 1, idle_prob, SUBSLICE_CELLS, 1))
     sweep_cases = []
     for kind in ("conv2", "mixed"):
         for subslice in (1, 2, 4, 8, 16, 64, 256):
-            flag_every = max(1, 2048 // (SUBSLICES * subslice))
+            flag_every = max(1, INTERVAL_CELLS // (SUBSLICES * subslice))
             for lag in (1, 4):
                 for idle_prob in (0.0, IDLE_PROB):
                     sweep_cases.append((kind, 32, 1, lag, idle_prob, subslice, flag_every))
+    phase_cases = [(kind, nr, unit, lag, subslice, gaps)
+                   for kind in ("conv2", "mixed") for nr in ROW_COUNTS for unit in UNITS
+                   for lag in LAGS for subslice in PHASE_SUBSLICES for gaps in PHASE_GAPS]
     pattern_cases = [(nr, unit, lag) for nr in (9, 10, 11, 12, 18, 19)
-                     for unit in UNITS for lag in range(1, 5) if lag != nr % 8]
+                     for unit in UNITS for lag in LAGS]
     mixed_pattern_cases = [(nr, 1, lag) for nr in (8, 32, 120) for lag in (1, 4)]
-    mixed_burst_cases = [(nr, 1, lag_rule(nr), 8) for nr in (8, 16, 32, 64)
-                         for lag_rule in (small_lag, large_lag)]
+    mixed_burst_cases = [(nr, 1, lag, 8) for nr in (8, 16, 32, 64) for lag in (1, 4)]
 
     with multiprocessing.Pool(args.jobs) as pool:
         reader = {case: figures for case, figures, _ in
                   pool.map(reader_case, reader_cases + sweep_cases, chunksize=1)}
+        phases = dict(pool.imap_unordered(phase_case, phase_cases, chunksize=8))
+        named = pool.map(named_case, NAMED_CASES)
         patterns = dict(pool.map(gap_pattern_case, pattern_cases, chunksize=1))
         mixed_patterns = dict(pool.map(mixed_pattern_case, mixed_pattern_cases, chunksize=1))
         bursts = pool.map(block_burst_case, [(40, 50, 3), (8, 24, 12), (123, 32, 3), (13, 7, 9)])
         mixed = pool.map(mixed_burst_case, mixed_burst_cases)
     two_block = two_block_case(30)
 
-    out = [".. Reader stall rates in ppm of reads, worst / mean over intervals", "",
+    out = [".. Reader stall rates in ppm of reads, worst / mean over intervals, K = 1", "",
            ".. block mode", block_table(reader)]
-    for kind, lag_rule, title in (
-            ("conv1", small_lag, "convolutional, one pipe, smallest K"),
-            ("conv1", large_lag, "convolutional, one pipe, largest K"),
-            ("conv2", small_lag, "convolutional, two pipes, smallest K"),
-            ("conv2", large_lag, "convolutional, two pipes, largest K"),
-            ("mixed", small_lag, "mixed, smallest K"),
-            ("mixed", large_lag, "mixed, largest K")):
-        out += ["", f".. {title}", reader_table(reader, kind, lag_rule)]
+    for kind, title in (("conv1", "convolutional, one pipe"),
+                        ("conv2", "convolutional, two pipes"),
+                        ("mixed", "mixed")):
+        out += ["", f".. {title}", reader_table(reader, kind)]
+
+    by_kind, by_rows = phase_tables(phases)
+    out += ["", ".. Short subslices alternating the pipes, worst interval in ppm",
+            by_kind, "", ".. The same, worst over subslices, K and gaps", by_rows]
+    rows = [[name, kind, lag, subslice, ppm(each[0]), ppm(each[1]), stalls, reads]
+            for (name, kind, lag, subslice), each, stalls, reads in named]
+    out += ["", ".. Nr = 12, M = 1, gapless, pipes in step, worst interval in ppm",
+            rst_table(["case", "pipes", "K", "subslice", "pipe 0", "pipe 1", "stalls", "reads"],
+                      rows)]
 
     out += ["", ".. Reader stalls against subslice length, Nr = 32, M = 1"]
     rows = []
     for kind in ("conv2", "mixed"):
         for subslice in (1, 2, 4, 8, 16, 64, 256):
-            flag_every = max(1, 2048 // (SUBSLICES * subslice))
+            flag_every = max(1, INTERVAL_CELLS // (SUBSLICES * subslice))
             row = [kind, subslice]
             for lag in (1, 4):
                 for idle_prob in (0.0, IDLE_PROB):
@@ -413,8 +540,7 @@ def main():
     rows = []
     for nr in (9, 10, 11, 12, 18, 19):
         for unit in UNITS:
-            rows.append([nr, nr % 8, unit] + [
-                "-" if lag == nr % 8 else ppm(patterns[(nr, unit, lag)]) for lag in range(1, 5)])
+            rows.append([nr, nr % 8, unit] + [ppm(patterns[(nr, unit, lag)]) for lag in LAGS])
     out.append(rst_table(["Nr", "Nr mod 8", "M", "K=1", "K=2", "K=3", "K=4"], rows))
 
     out += ["", ".. Worst periodic gap pattern, mixed, block pipe, M = 1"]
@@ -454,6 +580,7 @@ def main():
     out.append(rst_table(["Nr", "Lp", "largest Nc", "words a buffer", "cells a block"], rows))
 
     out += ["", f".. {len(reader_cases) + len(sweep_cases)} reader runs, "
+            f"{len(phase_cases)} phase runs, "
             f"{len(pattern_cases) + len(mixed_pattern_cases)} pattern searches, "
             f"{time.time() - started:.0f} s"]
     with open(args.out, "w") as handle:

@@ -17,6 +17,8 @@ FIFO_DEPTH      = 32
 SCHED_ENTRIES   = 32
 STALL_LIMIT_PPM = 62500
 COUNT_MAX       = (1 << 24) - 1
+MERGE_LAST      = 4
+LOAD_WAIT_MIN   = 8
 
 MODE_OFF   = 0
 MODE_BLOCK = 1
@@ -142,10 +144,6 @@ def conv_fits(rows, unit, length):
     return max(conv_bank_words(rows, unit)) <= length
 
 
-def merge_lag_allowed(lag, conv_rows):
-    return 1 <= lag <= 4 and all(rows % 8 != lag for rows in conv_rows)
-
-
 # -----------------------------------------------------------------------------
 # Queue entry
 # -----------------------------------------------------------------------------
@@ -163,6 +161,14 @@ class QueuedCell:
         self.branch = 0
         self.seen = False
         self.wait = 0
+
+
+class PendingMerge:
+    __slots__ = ("bank", "age")
+
+    def __init__(self, bank):
+        self.bank = bank
+        self.age = 0
 
 
 # -----------------------------------------------------------------------------
@@ -387,7 +393,7 @@ class MolfettaTdi:
         self.cols = [2, 2]
         self.unit = [1, 1]
         self.split = 256
-        self.merge_lag = 1
+        self.merge_lag = 1      # held for software, sets no timing
         self.status = 0
         self.irq_en = 0
         self.commit = False
@@ -410,7 +416,8 @@ class MolfettaTdi:
 
         # issue stage
         self.queue = deque()
-        self.merge_bank = [None] * 8
+        self.merges = []
+        self.merge_cycles = [0] * (MERGE_LAST + 1)
         self.turn = 0
         self.pipes = [OffPipe(0, self), OffPipe(1, self)]
 
@@ -673,12 +680,30 @@ class MolfettaTdi:
         self.cycle += 1
         return ready
 
+    # Merge reads go one a cycle, in cycles 1 to MERGE_LAST after their
+    # cells' own reads, the oldest first that is not in the bank of the read
+    # tried in that cycle. One that reaches MERGE_LAST goes whatever the read,
+    # and a read in its bank stalls.
     def issue(self):
-        slot = self.cycle & 7
-        merge = self.merge_bank[slot]
-        self.merge_bank[slot] = None
-        queue = self.queue
+        merges = self.merges
+        for merge in merges:
+            merge.age += 1
+        held = merges[0].bank if merges and merges[0].age == MERGE_LAST else None
 
+        read_bank, merge_bank = self.grant(held)
+
+        for index, merge in enumerate(merges):
+            if merge.age == MERGE_LAST or merge.bank != read_bank:
+                del merges[index]
+                self.merge_cycles[merge.age] += 1
+                break
+        if merge_bank is not None:
+            merges.append(PendingMerge(merge_bank))
+
+    # Returns the bank of the read issued or tried, and the bank of the merge
+    # that the grant starts, each None when there is none.
+    def grant(self, held):
+        queue = self.queue
         if queue:
             head = queue[0]
             pipe = self.pipes[head.pipe]
@@ -690,43 +715,43 @@ class MolfettaTdi:
             elif pipe.mode == MODE_CONV:
                 if pipe.stopped:
                     queue.popleft()
-                    return
+                    return None, None
                 bank = pipe.read_bank()
-                if bank is not None and bank == merge:
+                if bank is not None and bank == held:
                     pipe.count_stall()
-                    return
+                    return bank, None
                 queue.popleft()
                 self.grants += 1
-                merged = pipe.visit(head.code)
-                if merged is not None:
-                    self.merge_bank[(self.cycle + self.merge_lag) & 7] = merged
-                return
+                return bank, pipe.visit(head.code)
             elif pipe.mode == MODE_BLOCK:
                 carried = bool(pipe.ready)
                 if not pipe.write_blocked(carried):
-                    if carried and pipe.read_bank() == merge:
+                    bank = pipe.read_bank() if carried else None
+                    if bank is not None and bank == held:
                         pipe.count_stall()
-                        return
+                        return bank, None
                     queue.popleft()
                     self.grants += 1
                     if carried:
                         pipe.read()
                     pipe.write(head.code)
-                    return
+                    return bank, None
             else:
                 queue.popleft()
-                return
+                return None, None
 
         # No cell to grant, so block pipes read in turn
         for pipe in (self.pipes[self.turn], self.pipes[self.turn ^ 1]):
             if pipe.mode == MODE_BLOCK and pipe.ready:
-                if pipe.read_bank() == merge:
+                bank = pipe.read_bank()
+                if bank == held:
                     pipe.count_stall()
-                    return
+                    return bank, None
                 self.grants += 1
                 pipe.read()
                 self.turn = pipe.index ^ 1
-                return
+                return bank, None
+        return None, None
 
     def head_arrives(self, head, pipe):
         if pipe.mode == MODE_CONV:
@@ -737,8 +762,10 @@ class MolfettaTdi:
                     pipe.close_interval()
                 if head.load:
                     pipe.branch = head.branch
+            # Every load waits the bound, because a walk that lands away from
+            # the commutator also waits for the pipe's writes in flight.
             if head.load:
-                head.wait = head.branch
+                head.wait = max(head.branch, LOAD_WAIT_MIN)
         elif pipe.mode == MODE_BLOCK:
             if head.begin:
                 pipe.begin()

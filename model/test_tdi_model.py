@@ -172,33 +172,6 @@ def test_conv_load_branch():
     assert delivered(model) == conv_expected(sent, rows, unit, first_branch=5)
 
 
-def test_conv_stalls_keep_data():
-    # Nr mod 8 = 2 with K = 3 stalls when one idle cycle falls in the merge
-    # window at the commutator wrap. The data must come through unchanged.
-    rng = random.Random(7)
-    rows, unit = 10, 1
-    source = random_cells(rng, 3000)
-    sent = conv_interleave(source, rows, unit)
-    model = m.MolfettaTdi()
-    configure(model, 0, m.MODE_CONV, rows, unit=unit, lag=3)
-    commit(model, [m.sched_entry(0, len(sent), 0)], m.frame_ctrl(block_start=(1, 0)))
-    for k, cell in enumerate(as_frame(sent)):
-        if k % rows == 0:
-            model.step(None)
-        while not model.step(cell):
-            pass
-    m.drain(model)
-    assert model.pipes[0].total_stalls > 0
-    assert delivered(model) == conv_expected(sent, rows, unit)
-
-    # The same stream gapless does not stall
-    model = m.MolfettaTdi()
-    configure(model, 0, m.MODE_CONV, rows, unit=unit, lag=3)
-    commit(model, [m.sched_entry(0, len(sent), 0)], m.frame_ctrl(block_start=(1, 0)))
-    m.feed(model, as_frame(sent))
-    assert model.pipes[0].total_stalls == 0
-
-
 def test_conv_capacity():
     for rows, fits in ((123, True), (124, False)):
         model = m.MolfettaTdi(rows_max=128)
@@ -402,6 +375,8 @@ def test_register_rules():
     assert not model.apb_write(m.P0_MODE, m.MODE_BLOCK)
     assert model.apb_write(m.P0_ROWS, 16)
     assert model.apb_write(m.SPLIT, 128)
+    assert model.apb_write(m.MERGE_LAG, 2)
+    assert model.apb_read(m.MERGE_LAG)[0] == 1
     assert model.apb_write(m.FRAME_CTRL, m.frame_ctrl(start_branch=(8, 0)))
     model.status = m.SWAP | m.NO_COMMIT
     assert not model.apb_write(m.IRQ_EN, m.SWAP)
@@ -415,18 +390,172 @@ def test_register_rules():
 # -----------------------------------------------------------------------------
 
 def test_input_queue_depth():
-    # A start branch load of s holds the head for s cycles. In a gapless
-    # burst the queue absorbs 7 of them, and in_ready, taken from the queue
-    # at the start of the cycle, stays low one cycle past the grant.
-    rows, branch = 32, 20
+    # A start branch load of s holds the head for max(s, 8) cycles. In a
+    # gapless burst the queue absorbs 7 of them, and in_ready, taken from the
+    # queue at the start of the cycle, stays low one cycle past the grant.
+    rows = 32
+    for branch, wait in ((20, 20), (3, 8)):
+        model = m.MolfettaTdi()
+        configure(model, 0, m.MODE_CONV, rows)
+        commit(model, [m.sched_entry(0, 3000, 0)], m.frame_ctrl(block_start=(1, 0)))
+        m.feed(model, as_frame([FILL] * 500))
+        assert model.input_stalls == 0
+        commit(model, [], m.frame_ctrl(load_branch=(1, 0), start_branch=(branch, 0)))
+        m.feed(model, as_frame([FILL] * 500))
+        assert model.input_stalls == wait - (m.QUEUE_DEPTH - 1) + 1, branch
+
+
+# -----------------------------------------------------------------------------
+# Merge reads
+# -----------------------------------------------------------------------------
+
+# Frames of 32 subslices that alternate the pipes, pipe 0's of lengths[0]
+# cells and pipe 1's of lengths[1], given gapless. Returns the model and each
+# pipe's cells in the order sent.
+def alternating_run(modes, rows, cols, unit, lag, lengths, cells, seed):
+    rng = random.Random(seed)
     model = m.MolfettaTdi()
-    configure(model, 0, m.MODE_CONV, rows)
-    commit(model, [m.sched_entry(0, 3000, 0)], m.frame_ctrl(block_start=(1, 0)))
-    m.feed(model, as_frame([FILL] * 500))
-    assert model.input_stalls == 0
-    commit(model, [], m.frame_ctrl(load_branch=(1, 0), start_branch=(branch, 0)))
-    m.feed(model, as_frame([FILL] * 500))
-    assert model.input_stalls == branch - (m.QUEUE_DEPTH - 1) + 1
+    for pipe in (0, 1):
+        configure(model, pipe, modes[pipe], rows[pipe], cols=cols[pipe], unit=unit,
+                  split=256, lag=lag)
+    entries = []
+    start = 0
+    for index in range(m.SCHED_ENTRIES):
+        entries.append(m.sched_entry(start, lengths[index & 1], index & 1))
+        start += lengths[index & 1]
+    commit(model, entries, m.frame_ctrl(block_start=(1, 1)))
+    owner = [entry >> 30 for entry in entries for _ in range(entry >> 16 & 0x3FFF)]
+    streams = ([], [])
+    for _ in range(-(-cells // start)):
+        frame = random_cells(rng, start)
+        for pipe, cell in zip(owner, frame):
+            streams[pipe].append(cell)
+        m.feed(model, as_frame(frame))
+    m.drain(model)
+    return model, streams
+
+
+def check_output(model, modes, rows, cols, unit, streams):
+    for pipe in (0, 1):
+        stream = streams[pipe]
+        if modes[pipe] == m.MODE_CONV:
+            assert delivered(model, pipe) == conv_expected(stream, rows[pipe], unit), pipe
+        else:
+            size = rows[pipe] * cols[pipe]
+            want = []
+            for start in range(0, len(stream) - size + 1, size):
+                want += block_expected(stream[start:start + size], rows[pipe], cols[pipe])
+            assert [o[1:] for o in model.output if o[0] == pipe] == want, pipe
+
+
+# Subslices of one to three cells put a merge of one pipe beside a read of
+# the same bank by the other pipe.
+ALTERNATING_CASES = [
+    # modes,                      rows,     cols,    K, subslice
+    ((m.MODE_CONV, m.MODE_CONV),  (12, 12), (2, 2),  1, 1),
+    ((m.MODE_CONV, m.MODE_CONV),  (12, 12), (2, 2),  2, 2),
+    ((m.MODE_CONV, m.MODE_CONV),  (12, 12), (2, 2),  3, 3),
+    ((m.MODE_CONV, m.MODE_BLOCK), (12, 12), (2, 12), 1, 1),
+]
+
+
+def test_merge_alternating_subslices():
+    for modes, rows, cols, lag, subslice in ALTERNATING_CASES:
+        model, streams = alternating_run(modes, rows, cols, 1, lag, (subslice, subslice),
+                                         3000, 11)
+        assert [p.total_stalls for p in model.pipes] == [0, 0], (modes, subslice)
+        assert model.input_stalls == 0
+        assert sum(model.merge_cycles) > 0
+        check_output(model, modes, rows, cols, 1, streams)
+
+
+def test_merge_waits():
+    # Two pipes in step with one-cell subslices read every bank twice in a
+    # row, so each merge finds its bank taken in cycle 1 and goes in cycle 2.
+    modes, rows, cols = (m.MODE_CONV, m.MODE_CONV), (12, 12), (2, 2)
+    model, streams = alternating_run(modes, rows, cols, 1, 1, (1, 1), 3000, 12)
+    cycles = model.merge_cycles
+    assert cycles[1] == 0 and cycles[2] > 1000 and cycles[3] == cycles[4] == 0
+    assert [p.total_stalls for p in model.pipes] == [0, 0]
+    check_output(model, modes, rows, cols, 1, streams)
+
+
+def test_merge_last_cycle_from_input():
+    # At Nr = 10 the commutator reads bank 0 at branch 8 and again at branch
+    # 0 after the bypass. With subslices of 3 and 2 cells beside a pipe of
+    # Nr = 12, some merges wait to their last cycle, and the read beside
+    # each of them is in another bank.
+    modes, rows, cols = (m.MODE_CONV, m.MODE_CONV), (10, 12), (2, 2)
+    model, streams = alternating_run(modes, rows, cols, 2, 1, (3, 2), 3200, 15)
+    assert model.merge_cycles[4] > 0
+    assert [p.total_stalls for p in model.pipes] == [0, 0]
+    check_output(model, modes, rows, cols, 2, streams)
+
+
+def test_merge_lag_has_no_effect():
+    rng = random.Random(13)
+    runs = []
+    for lag in range(1, 5):
+        model = m.MolfettaTdi()
+        configure(model, 0, m.MODE_CONV, 10, unit=2, split=256, lag=lag)
+        configure(model, 1, m.MODE_BLOCK, 9, cols=13, split=256)
+        entries = [m.sched_entry(3 * e, 2 + (e & 1), e & 1) for e in range(m.SCHED_ENTRIES)]
+        commit(model, entries, m.frame_ctrl(block_start=(1, 1)))
+        state = random.Random(14)
+        for _ in range(40):
+            m.feed(model, as_frame(random_cells(state, 96)), idle_every(state, 0.3))
+        m.drain(model)
+        runs.append((model.cycle, model.output, model.merge_cycles,
+                     [p.intervals for p in model.pipes]))
+    assert all(run == runs[0] for run in runs)
+
+
+# The head is offered first and the pending merges are set by hand, so that
+# the issue stage sees them with the head in the next cycle.
+def merge_setup(pending):
+    model = m.MolfettaTdi()
+    configure(model, 0, m.MODE_CONV, 8)
+    commit(model, [m.sched_entry(0, 100, 0)], m.frame_ctrl(block_start=(1, 0)))
+    assert model.step(FILL + (True, True))
+    for bank, age in pending:
+        merge = m.PendingMerge(bank)
+        merge.age = age
+        model.merges.append(merge)
+    return model
+
+
+def test_merge_oldest_free_bank():
+    # The head reads bank 0, which holds the older merge back for a cycle
+    model = merge_setup([(0, 2), (5, 1)])
+    model.step()
+    assert [(p.bank, p.age) for p in model.merges] == [(0, 3)]
+    assert model.merge_cycles == [0, 0, 1, 0, 0]
+    assert model.pipes[0].total_reads == 1
+
+    # In its last cycle it goes with no read beside it
+    model.step()
+    assert not model.merges and model.merge_cycles == [0, 0, 1, 0, 1]
+    assert model.pipes[0].total_stalls == 0
+
+
+def test_merge_last_cycle_stalls_read():
+    # A merge in its last cycle takes its bank from the head's read, which
+    # stalls for a cycle and is counted, and goes in the next cycle
+    model = merge_setup([(0, 3), (4, 1)])
+    model.step()
+    pipe = model.pipes[0]
+    assert pipe.total_stalls == 1 and pipe.total_reads == 0 and len(model.queue) == 1
+    assert model.merge_cycles == [0, 0, 0, 0, 1]
+    assert [(p.bank, p.age) for p in model.merges] == [(4, 2)]
+    model.step()
+    assert pipe.total_stalls == 1 and pipe.total_reads == 1 and not model.queue
+    assert model.merge_cycles == [0, 0, 0, 1, 1]
+
+    # A merge in its last cycle in another bank lets the read go
+    model = merge_setup([(3, 3)])
+    model.step()
+    assert model.pipes[0].total_stalls == 0 and model.pipes[0].total_reads == 1
+    assert model.merge_cycles == [0, 0, 0, 0, 1]
 
 
 # -----------------------------------------------------------------------------
