@@ -273,13 +273,14 @@ def gap_pattern_case(case):
 
 # One block of the block pipe, then two blocks' worth of convolutional cells
 # with a periodic gap pattern of period 1 to 4, so that the block is read in
-# the idle cycles between merging cells. The worst pattern is kept.
+# the idle cycles between merging cells. The worst pattern is kept, the
+# shortest first, and none where no pattern stalls.
 def mixed_pattern_case(case):
     rows, unit, lag = case
     block = rows * BLOCK_COLS
     entries = [m.sched_entry(0, block, 1), m.sched_entry(block, 2 * block, 0)]
     cells = frame_cells(3 * block)
-    worst = (0.0, 0.0, "")
+    worst = (0.0, 0.0, "-")
     for period in range(1, 5):
         for pattern in range(1 << period):
             model = m.MolfettaTdi(keep_data=False, check_capacity=False)
@@ -298,7 +299,8 @@ def mixed_pattern_case(case):
             figures = (max(1e6 * a / b for a, b in intervals),
                        1e6 * sum(a for a, _ in intervals) / sum(b for _, b in intervals),
                        format(pattern, f"0{period}b")[::-1])
-            worst = max(worst, figures)
+            if figures[:2] > worst[:2]:
+                worst = figures
     return case, worst
 
 
