@@ -585,8 +585,32 @@ standard-cell area.
 
 The reference model (model/tdi_model.py) is bit-exact for the compressor,
 decompressor, demapper and both deinterleaving modes, and it simulates the
-issue stage cycle by cycle to give the reader's stall rate. Its results are
-given in runs/ with the command that made them.
+issue stage cycle by cycle to give the reader's stall rate. The figures
+below come from the stall study run at commit f6cb919, whose command and
+workloads the run record Reference model stall rates gives. Each is the
+worst interval over the runs of a workload, in reader stalls per million
+reads, against the limit of 62,500 (section 2.7). K is the MERGE_LAG value
+of the runs.
+
+.. table:: Reader stalls on the reference model
+
+   =============================================================== ====== ==============
+   workload                                                        K      worst interval
+   =============================================================== ====== ==============
+   block mode, one and two pipes, subslices of about 64 cells      1      0
+   one convolutional pipe, subslices of about 64 cells             1      0
+   one convolutional pipe, idle cycles at the commutator wrap      1 to 4 0
+   two convolutional pipes, subslices of about 64 cells            1      0
+   convolutional and block pipe, subslices of about 64 cells       1      0
+   block pipe read in the idle cycles of a convolutional pipe      1, 4   0
+   two convolutional pipes, alternating subslices of 1 to 4 cells  1 to 4 0
+   convolutional and block pipe, alternating subslices of 1 to 4   1 to 4 0
+   =============================================================== ====== ==============
+
+The two short-subslice workloads counted 321,776,992 reads at Nr from 8 to
+123, with M = 1 and 4, gapless, with random gaps and with every periodic gap
+pattern of period 1 to 4. The figures are the same at every K. Gapless block
+and mixed bursts lose no input cycle.
 
 9. Sizing and freeze
 ====================

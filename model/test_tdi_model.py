@@ -493,7 +493,6 @@ def test_merge_last_cycle_from_input():
 
 
 def test_merge_lag_has_no_effect():
-    rng = random.Random(13)
     runs = []
     for lag in range(1, 5):
         model = m.MolfettaTdi()
