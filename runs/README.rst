@@ -20,7 +20,8 @@ marked **** is sign-off's worst, in shift mode at ss; func meets hold.
 A trial on an earlier run's databases carries that run's number. Slack
 marked † is the functional SDC as sign-off reads it (test controls at 0)
 on the stage's estimate (the global routes where the stage has them),
-read from the saved database by one script.
+read from the saved database by one script. Slack marked ‡ is the same,
+with setup taken to register endpoints and hold between registers.
 
 .. table:: Runs
 
@@ -160,4 +161,10 @@ read from the saved database by one script.
    38   7ceb929    detail route -0.127 (extr.)   -0.25        +0.033      -         0     2,971,452*    channel_mouth.rst
    38   7ceb929    ECO          +0.103 (repair)  -            +0.054      -         0     -             channel_mouth.rst
    38   7ceb929    sign-off     -0.091           -0.091       -           -         0     -             channel_mouth.rst
+   39   4459543    place        -0.10 †          -0.88 †      -           -         -     2,878,405*    merge_wait.rst
+   39   4459543    global route stopped          -            -           -         -     -             merge_wait.rst
+   40   141c019    place        +0.019 ‡         0.00 ‡       +0.168 ‡    -         -     2,882,140*    merge_wait.rst
+   40   141c019    clock tree   +0.017 ‡         0.00 ‡       +0.053 ‡    -         -     2,943,395*    merge_wait.rst
+   40   141c019    global route +0.182 ‡         0.00 ‡       +0.067 ‡    0         -     2,958,297*    merge_wait.rst
+   40   141c019    detail route -0.025 (extr.)   -            +0.043      -         0     2,958,297*    merge_wait.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================
