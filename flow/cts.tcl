@@ -435,6 +435,12 @@ puts "cts: trunk of $index repeaters"
 # that its sinks face, on a branch up or down the gap. The north margin has
 # a branch of its own, since it is the farthest from the junction. Taps at
 # the middle of each macro column came out 0.1 ns later (run 16).
+#
+# Ordinary sinks inside the array's bounds have a tap at their middle, on a
+# branch of their own from the array junction. On the branch of the write
+# channel's macro taps, the wire to three writer flops at the array's west
+# edge (740 um west and 470 um north of the gap) made both of those taps
+# 0.4 ns late (run 40).
 proc tap_branch {tap} {
     if {[regexp {_p([0-9])[we]$} $tap -> passage]} {
         if {$passage == 0} { return margin_south }
@@ -449,7 +455,7 @@ proc tap_branch {tap} {
     } elseif {$mean_x > $::array_east} {
         set region east
     } else {
-        return array
+        return array_ordinary
     }
     set junction_y [lindex [dict get $::junction_at $region] 1]
     # The row tables and the south of the west region lie beside the first
@@ -461,6 +467,7 @@ proc tap_branch {tap} {
 }
 proc branch_junction {branch} {
     if {$branch eq "margin_south"} { return pin }
+    if {$branch eq "array_ordinary"} { return array }
     if {$branch eq "west_low"} { return pin }
     if {$branch in {gap_south gap_north gap_north_margin}} { return array }
     regsub {_(south|north)$} $branch "" branch
