@@ -119,3 +119,68 @@ Detailed routing left no marker after 8 passes in 20 min (run 38: 14 passes). Th
 setup -0.025 ns and hold +0.043 ns on the detailed route's extraction (run
 38: -0.127 and +0.033 ns), and its setup repair reached +0.094 ns with two
 endpoints short of the 0.10 ns margin.
+
+The ECO's reroute of 45,960 nets reached no marker after 10 passes, its
+antenna rounds took 62, 7 and 2 nets to no marker, and one antenna buffer
+(on ``_06800_``) was routed with no marker left.
+
+Run 40's sign-off gave SIGNOFF FAIL with 26 checks passed, DRC, LVS, IR
+(0.038%), crossings, equivalence, the bench, coverage (99.6% of lines,
+98.3% of branches) and mutants (28 of 30, 18 of 20) among them:
+
+.. code-block:: none
+
+   OPEN  electrical   17 of 19 items passed, 303 s
+           fail slew/func/ss_100C_1v60: 2 pins over; worst _52808_/C1 0.7557 ns (at most 0.75)
+           fail slew/shift/ss_100C_1v60: 2 pins over; worst _52808_/C1 0.7557 ns (at most 0.75)
+   FAIL  slack        47 of 49 items passed, 306 s
+           fail hold/shift/tt_025C_1v80: -0.00398 ns (at least 0), u_fifo.rptr[5]$_DFFE_PN0P_/Q to
+                u_fifo.u_rptr_sync.stage[23]$_DFF_PN0_/D; 1 of 21719 endpoints miss
+           fail pending/setup/func/ss_100C_1v60: nothing fails under the pending row
+   FAIL  record       12 of 22 items passed, 0 s
+
+Setup met at every corner (+0.009 ns at ss in func), where run 38 missed
+by -0.091 ns on the register file's read mux. Hold met in func (+0.013 ns
+at ff) and at ss and ff in shift (+0.0032 ns at ff), but missed by 4 ps at
+tt in shift, on a crossing that the shift mode times between two tester
+clocks; the flow repairs shift-mode hold on the placement estimate at ss
+and ff only. Of the project's own scripts, scan-shift (8 chains, 8,904
+flops, no mismatch), reset-xprop (no unknown in 5,003 samples), check-hold
+(0.35%) and the timing-model check (within 10 ps at all 657 figures of each
+corner) passed, and check-clock missed 2 of its 8 items:
+
+.. code-block:: none
+
+   FAIL group/macro_clock            432 sinks, 3.461 to 4.174 ns, worst 0.524 ns from 3.65
+   FAIL tree/insertion               4.174 ns at u_bank5.wr_data_q[30]$_DFFE_PP_/CLK, shortest 2.968 ns
+   PASS tree/skew_others             0.764 ns over 8008 sinks, 2.968 to 3.732 ns
+
+4. The write channel's macro taps in run 40
+===========================================
+
+The clock-tree stage's own report already had both write-channel macro
+taps late (``cts: tap macro_clock_p2e target 3.650 aim 3.671 mean 4.176``,
+``p2w ... mean 4.071``), where run 39, on nearly the same netlist, had
+3.749 and 3.641 ns with the same subtrees. The difference was on their
+branch: in run 40 ``clk_branch_array`` drove a third load,
+``clk_pad_array_04952`` at (942.5, 1460.6) um, the pad of an ordinary tap
+for three writer flops (``u_writer.stage_data_q[0][22]``, ``[23]``,
+``[26]``) that global placement had put at the array's west edge, just
+inside its bounds. Their tap hung on the same branch as the write channel's
+macro taps, and its wire, 740 um west and 470 um north of the column gap,
+slowed both.
+
+Fix (commit 6766fdd, ``flow/cts.tcl``): ordinary sinks inside the array's
+bounds take a branch of their own from the array junction. Run 41 took run
+40's stages up to placement (copied to its own build folder; commit 6766fdd
+changes none of their inputs) and built the tree again:
+
+.. table:: Write-channel macro taps at the clock-tree stage
+
+   ==================== ============ ============ ============
+   tap                  aim (ns)     run 40 mean  run 41 mean
+   ==================== ============ ============ ============
+   macro_clock_p2e      3.671        4.176        3.761
+   macro_clock_p2w      3.601        4.071        3.653
+   array (3 sinks)      3.400        3.380        3.365
+   ==================== ============ ============ ============
