@@ -203,7 +203,8 @@ below.
    COMMIT while a commit is pending       no effect, no error
    COMMIT with bits 0 and 1 both set      the cancel is taken, bit 0 is ignored
    cancel with no commit pending          no effect, no error
-   cancel and frame start in one cycle    the swap takes place; the cancel has no effect
+   cancel as a frame-start cell passes    the swap takes place; the cancel has no effect
+   the demapper
    frame start with a commit pending      swap at that cell, which already uses the new table
    FIFO full                              the issue stage grants nothing that needs a FIFO slot;
                                           cells wait in the queue, then ``in_ready`` falls
