@@ -16,7 +16,8 @@ were made from uncommitted scripts that a later commit replaced; their
 records say what differed. Overflow marked ** was measured with the clock
 nets left out of global routing. TNS marked *** is all path groups
 together, the flow's scan_en and reset recovery paths included. Hold
-marked **** is sign-off's worst, in shift mode at ss; func meets hold.
+marked **** is sign-off's worst, in shift mode (at ss in run 20, at tt in
+run 40); func meets hold.
 A trial on an earlier run's databases carries that run's number. Slack
 marked † is the functional SDC as sign-off reads it (test controls at 0)
 on the stage's estimate (the global routes where the stage has them),
@@ -167,4 +168,11 @@ with setup taken to register endpoints and hold between registers.
    40   141c019    clock tree   +0.017 ‡         0.00 ‡       +0.053 ‡    -         -     2,943,395*    merge_wait.rst
    40   141c019    global route +0.182 ‡         0.00 ‡       +0.067 ‡    0         -     2,958,297*    merge_wait.rst
    40   141c019    detail route -0.025 (extr.)   -            +0.043      -         0     2,958,297*    merge_wait.rst
+   40   141c019    ECO          +0.094 (repair)  -            +0.053      -         0     -             merge_wait.rst
+   40   141c019    sign-off     +0.009           0.000        -0.004 **** -         0     -             merge_wait.rst
+   41   6766fdd    clock tree   +0.017 ‡         0.00 ‡       +0.062 ‡    -         -     2,943,309*    merge_wait.rst
+   41   6766fdd    global route +0.060 ‡         0.00 ‡       +0.068 ‡    0         -     2,958,253*    merge_wait.rst
+   41   6766fdd    detail route -0.056 (extr.)   -            -0.010      -         0     2,958,253*    merge_wait.rst
+   41   6766fdd    ECO          +0.081 (repair)  -            +0.053      -         0     2,961,384*    merge_wait.rst
+   41   6766fdd    sign-off     +0.055           0.000        +0.002      -         0     -             merge_wait.rst
    ==== ========== ============ ================ ============ =========== ========= ===== ============= ============================

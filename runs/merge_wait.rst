@@ -184,3 +184,62 @@ changes none of their inputs) and built the tree again:
    macro_clock_p2w      3.601        4.071        3.653
    array (3 sinks)      3.400        3.380        3.365
    ==================== ============ ============ ============
+
+Run 41's figures by stage, read as run 40's:
+
+.. table:: Run 41 by stage
+
+   ============================== =============== ============= ==========
+   stage                          setup WNS, TNS  hold WNS      overflow
+   ============================== =============== ============= ==========
+   clock tree                     +0.017, 0.00    +0.062        -
+   global routing                 +0.060, 0.00    +0.068        0
+   ============================== =============== ============= ==========
+
+Detailed routing left no marker after 10 passes (24 min). The ECO read
+setup -0.056 ns and hold -0.010 ns on the extraction, repaired them to
++0.081 and +0.053 ns, rerouted 45,846 nets to no marker, took 71, 5 and 2
+nets through its antenna rounds to no marker, and put one antenna buffer
+in.
+
+5. Run 41's sign-off
+====================
+
+Every check of the sign-off command passed but three:
+
+.. code-block:: none
+
+   OPEN  electrical   17 of 19 items passed
+           fail slew/func/ss_100C_1v60: 16 pins over; worst ANTENNA_5363/DIODE 0.817 ns (at most 0.75)
+           fail slew/shift/ss_100C_1v60: 16 pins over; worst ANTENNA_5363/DIODE 0.817 ns (at most 0.75)
+   FAIL  slack        48 of 49 items passed
+           fail pending/setup/func/ss_100C_1v60: nothing fails under the pending row
+   FAIL  record       12 of 22 items passed
+   SIGNOFF FAIL molfetta_tdi (not signed off): 26 passed; failed: slack, record; open: electrical
+
+Setup met at +0.055 ns (func, ss) and hold at +0.002 ns (ff, both modes);
+shift-mode hold at tt, run 40's miss, read +0.058 ns. The slack check
+failed only on its pending row, written for run 38's miss, and the record
+check on runs/signoff.csv, which held release 1.0's figures (bench cycles
+144,895 against 25,792, setup +0.055 against -0.967 ns, power 134.27
+against 125.4 mW, wire length 5,247,355 against 5,804,970 um, and the
+timed and excepted endpoints), and on four pending rows with nothing under
+them. Of the 16 slew pins, 13 are on the net into ``u_bank1.rd_addr_q[7]``
+(0.817 ns), which carries twelve diodes from the ECO's antenna rounds, put
+in after its last slew repair. The project's own scripts all passed:
+
+.. code-block:: none
+
+   PASS group/macro_clock            432 sinks, 3.518 to 3.810 ns, worst 0.160 ns from 3.65
+   PASS group/read_capture           264 sinks, 3.356 to 3.563 ns, worst 0.113 ns from 3.45
+   PASS group/loop                   54 sinks, 3.501 to 3.659 ns, worst 0.109 ns from 3.55
+   PASS tree/insertion               3.810 ns at u_bank6.wr_data_q[30]$_DFFE_PP_/CLK, shortest 2.973 ns
+   PASS tree/skew_others             0.768 ns over 8008 sinks, 2.973 to 3.741 ns
+   PASS hold_area 0.34%, limit 8.0%
+   scan_shift: chains 8 flops 8904 mismatches 0
+   reset_xprop: outputs 11 samples 5003 unknown 0 errors 0
+   check_timing_model: slow model bounds flat timing within 10 ps at all 657 figures
+
+runs/signoff.csv now holds run 41's figures, written by ``signoff run
+signoff/molfetta_tdi.toml --record`` on run 41's build from a clean clone
+of commit d36166e, and signoff/pending keeps the slew miss alone.
