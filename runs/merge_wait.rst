@@ -243,3 +243,15 @@ in after its last slew repair. The project's own scripts all passed:
 runs/signoff.csv now holds run 41's figures, written by ``signoff run
 signoff/molfetta_tdi.toml --record`` on run 41's build from a clean clone
 of commit d36166e, and signoff/pending keeps the slew miss alone.
+
+``make -k -j2 THREADS=8 signoff`` from a clean clone of commit 1613fa0,
+with these files, on run 41's build (every stage stamp unchanged, so only
+the sign-off and the project's own scripts ran again):
+
+.. code-block:: none
+
+   PASS  slack        48 of 48 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF OPEN molfetta_tdi (not signed off): 28 passed; open: electrical; not applicable: lock,
+   frozen, rebuilt, levels, faults
